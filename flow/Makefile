@@ -26,21 +26,43 @@ LANE_ORFS_SYNTH = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
 LANE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
   WORK_HOME=$(LANE_WORK) NUM_CORES=8 DONT_USE_CELLS='$(LANE_DONT_USE)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-vars lane-check lane-ci lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final \
+  lane-vars lane-check lane-ci lane-clean
 
-# Synthesis runs when its inputs change. The later stages run in full every
-# time, so that they never synthesize again with the placement's cell list.
+# Stages
+# Each stage runs again when its inputs' content or the stage before it
+# changes, and is kept otherwise. The flow's own rules go by file dates, so
+# every stage calls its do- targets directly.
+STAGE = $(CURDIR)/common/run_stage.sh
+LANE_STAMPS = $(LANE_WORK)/stamps
+RTL_FILES = $(sort $(wildcard $(REPO_ROOT)/rtl/common/*.sv $(REPO_ROOT)/rtl/lane/*.sv))
+LANE_SETTINGS = $(CURDIR)/Makefile $(LANE_CONFIG) $(STAGE) \
+  $(wildcard $(CURDIR)/constraints/lane_*.sdc)
+
 lane-synth:
-	$(LANE_ORFS_SYNTH) synth
+	$(STAGE) $(LANE_STAMPS)/synth.stamp - $(RTL_FILES) $(LANE_SETTINGS) -- \
+	  $(LANE_ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
 
 lane-floorplan: lane-synth
-	$(LANE_ORFS) do-floorplan
+	$(STAGE) $(LANE_STAMPS)/floorplan.stamp $(LANE_STAMPS)/synth.stamp \
+	  $(CURDIR)/lane/macros.tcl $(CURDIR)/lane/pins.tcl $(CURDIR)/lane/pdn.tcl \
+	  $(CURDIR)/common/scan_swap.tcl -- $(LANE_ORFS) do-floorplan
 
 lane-place: lane-floorplan
-	$(LANE_ORFS) do-place
+	$(STAGE) $(LANE_STAMPS)/place.stamp $(LANE_STAMPS)/floorplan.stamp \
+	  $(CURDIR)/lane/spares.tcl $(CURDIR)/common/scan_stitch.tcl -- $(LANE_ORFS) do-place
 
 lane-cts: lane-place
-	$(LANE_ORFS) do-cts
+	$(STAGE) $(LANE_STAMPS)/cts.stamp $(LANE_STAMPS)/place.stamp \
+	  $(CURDIR)/lane/pre_cts.tcl $(CURDIR)/lane/post_cts.tcl -- $(LANE_ORFS) do-cts
+
+lane-route: lane-cts
+	$(STAGE) $(LANE_STAMPS)/route.stamp $(LANE_STAMPS)/cts.stamp -- \
+	  $(LANE_ORFS) do-route
+
+lane-final: lane-route
+	$(STAGE) $(LANE_STAMPS)/final.stamp $(LANE_STAMPS)/route.stamp -- \
+	  $(LANE_ORFS) do-finish do-gds
 
 lane-vars:
 	$(LANE_ORFS) vars

@@ -70,8 +70,18 @@ export LANE_STALL_PATTERNS = u_execute/store_stall_level_reached \
 export PRE_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/common/scan_stitch.tcl
 
 # Clock tree
+# A tree of BUFx12 on M4 and M5 spreads its insertion least. The SRAM clock
+# pins are off the tree while it is built.
+export PRE_CTS_TCL = $(LANE_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
 # Timing repair after the tree runs in POST_CTS_TCL, once the port budgets have
 # been read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Repair setup to 20 ps of slack after the tree and at global route. The
+# trial tree left the load-queue clock-gate enables at +1 ps, and routing and
+# extraction can take that back.
+export SETUP_SLACK_MARGIN = 20

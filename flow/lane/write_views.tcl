@@ -33,9 +33,22 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 }
 puts "Views: clock tree built $::clock_tree_built"
 
-# Estimate the wires
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Read the extracted wires, or estimate them before routing
+# A routed database is only modelled from its own extraction, which the final
+# report writes beside it.
+set routed [expr {[[$block findNet clk] getWire] ne "NULL"}]
+set spef_path "[file rootname $::env(LANE_VIEWS_DB)].spef"
+if { $routed } {
+  if { ![file exists $spef_path] } {
+    utl::error FLW 951 "routed lane without its extraction $spef_path"
+  }
+  read_spef $spef_path
+  puts "Views: parasitics from $spef_path"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  puts "Views: parasitics estimated from placement"
+}
 
 # Read the functional constraints without the driving cell and false paths
 # write_timing_model counts the port driving cell into every arc, about 25 ps
@@ -51,6 +64,12 @@ read_sdc $::env(LANE_VIEWS_SDC)
 foreach command {set_driving_cell set_false_path} {
   rename $command {}
   rename lane_$command $command
+}
+
+# Read the extraction again
+# A port load set after read_spef is timed wrongly until the SPEF is read again.
+if { $routed } {
+  read_spef $spef_path
 }
 
 # Keep only the insertion delay inside the lane

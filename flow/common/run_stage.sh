@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Flow stage with a content stamp
+#
+# Usage: run_stage.sh STAMP PREVIOUS_STAMP INPUT... -- COMMAND...
+# The stage runs again only when the previous stage's stamp, an input file's
+# content or the command changes. File dates count for nothing, because the
+# checkout is laid anew in every session while build/ may survive.
+set -euo pipefail
+
+stamp=$1
+previous=$2
+shift 2
+inputs=()
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+  inputs+=("$1")
+  shift
+done
+[ "${1:-}" = "--" ] || { echo "run_stage: no command after --" >&2; exit 2; }
+shift
+
+# Hash the stage's inputs
+key=$(
+  {
+    if [ "$previous" != "-" ]; then
+      [ -f "$previous" ] || { echo "run_stage: $previous is missing, run the stage before" >&2; exit 2; }
+      cat "$previous"
+    fi
+    for input in "${inputs[@]}"; do
+      [ -f "$input" ] || { echo "run_stage: input $input is missing" >&2; exit 2; }
+      echo "$input"
+      sha256sum < "$input"
+    done
+    printf '%s\n' "$@"
+  } | sha256sum | cut -d' ' -f1
+)
+
+# Skip a stage whose inputs are unchanged
+name=$(basename "$stamp" .stamp)
+if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ]; then
+  echo "stage $name: inputs unchanged, kept"
+  exit 0
+fi
+
+# Run it and stamp it
+echo "stage $name: running"
+rm -f "$stamp"
+"$@"
+mkdir -p "$(dirname "$stamp")"
+echo "$key" > "$stamp"
+echo "stage $name: done"
