@@ -171,6 +171,8 @@ module cluster_tb;
   logic [63:0] expect_packets [$][$];
   int expect_used = 0;
   int clean_index = 0;
+  int busy_end_cycle [LANES];
+  logic [LANES-1:0] busy_before = '0;
 
   // Report the first failure and stop
   function automatic void fail(string message);
@@ -457,6 +459,14 @@ module cluster_tb;
     end else begin
       link_down_cycles <= 0;
     end
+
+    // Note when each lane's busy bit falls
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (busy_before[lane] && !status_busy[lane]) begin
+        busy_end_cycle[lane] = core_cycle;
+      end
+    end
+    busy_before <= status_busy;
 
     // Measure the kernel
     if (measure_state == MEASURE_COUNTING || measure_state == MEASURE_STOPPING) begin
@@ -1236,6 +1246,111 @@ module cluster_tb;
     end
   endtask
 
+  // Walk every lane down the banks together, nine requesters on one bank at a time
+  task automatic test_one_bank();
+    localparam int BLOCK_ROWS = 6;
+    localparam int LOADS = BLOCK_ROWS * BANKS;
+    localparam int REGION_WORDS = 496;
+    localparam int WRITE_BASE = 512;
+    logic [31:0] words[$];
+    logic [31:0] factors[LANES];
+    Packet packets[$];
+    Packet packet;
+    int mask;
+    int first_end;
+    int last_end;
+    mask = (1 << LANES) - 1;
+    power_on_reset();
+    progress($sformatf("one bank: %0d lanes walk the banks together while the DMA writes and reads them", LANES));
+
+    // Fill rows 0 to 30 of every bank
+    for (int i = 0; i < REGION_WORDS; i++) begin
+      words.push_back(random_word());
+    end
+    send(dma_write(0, words));
+
+    // Give lane n rows n to n + 5 of each bank in turn, bank 0 first
+    words = '{load(0, LOADS), cmac(0, 1'b1, 0, 1, LOADS), HALT, HALT};
+    send(cfg_write(mask, 'h000, words));
+    send(cfg_write(mask, LANE_CONTROL, '{32'h0, 32'h0}));
+    for (int lane = 0; lane < LANES; lane++) begin
+      factors[lane] = random_word();
+      words = '{32'(lane << 8), 32'h100, 32'h1, 32'h0, 32'(BLOCK_ROWS - 1) | (32'(BANKS - 1) << 10), 32'h0,
+                32'h0, 32'h0};
+      send(cfg_write(1 << lane, LANE_STREAM, words));
+      send(cfg_write(1 << lane, LANE_REG, '{factors[lane], 32'h0}));
+    end
+
+    // Start every lane in one packet, then queue the DMA's write and read behind it
+    packet = cfg_write(mask, LANE_CONTROL - 1, '{32'h0, 32'h1});
+    send(packet);
+    words.delete();
+    for (int i = 0; i < REGION_WORDS; i++) begin
+      words.push_back(random_word());
+    end
+    send(dma_write(WRITE_BASE, words));
+    send(dma_read(0, REGION_WORDS));
+    wait_packet(packet, 20000);
+    if (status_busy != '1) begin
+      fail($sformatf("one bank: status_busy is %b after the start, not every lane", status_busy));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      busy_end_cycle[lane] = -1;
+    end
+    wait_idle(10000, "one bank");
+
+    // Round robin gives the lanes equal shares of each bank, so they finish close together
+    first_end = busy_end_cycle[0];
+    last_end = busy_end_cycle[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      first_end = busy_end_cycle[lane] < first_end ? busy_end_cycle[lane] : first_end;
+      last_end = busy_end_cycle[lane] > last_end ? busy_end_cycle[lane] : last_end;
+    end
+    if (first_end < 0 || last_end - first_end > 2 * REQUESTERS) begin
+      fail($sformatf("one bank: the lanes finished %0d cycles apart, more than two rounds of the arbiters",
+                     last_end - first_end));
+    end
+
+    // A lost or repeated request shows in the sums, a credit not returned keeps a lane busy
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint real_sum;
+      longint imaginary_sum;
+      logic [39:0] real_bits;
+      logic [39:0] imaginary_bits;
+      longint y_real;
+      longint y_imaginary;
+      real_sum = 0;
+      imaginary_sum = 0;
+      y_real = longint'($signed(factors[lane][15:0]));
+      y_imaginary = longint'($signed(factors[lane][31:16]));
+      for (int k = 0; k < LOADS; k++) begin
+        logic [31:0] x;
+        longint x_real;
+        longint x_imaginary;
+        x = shadow[(lane + k % BLOCK_ROWS) * BANKS + k / BLOCK_ROWS];
+        x_real = longint'($signed(x[15:0]));
+        x_imaginary = longint'($signed(x[31:16]));
+        real_sum += x_real * y_real - x_imaginary * y_imaginary;
+        imaginary_sum += x_real * y_imaginary + x_imaginary * y_real;
+      end
+      real_bits = 40'(real_sum);
+      imaginary_bits = 40'(imaginary_sum);
+      words = '{real_bits[31:0], {{24{real_bits[39]}}, real_bits[39:32]}, imaginary_bits[31:0],
+                {{24{imaginary_bits[39]}}, imaginary_bits[39:32]}};
+      packet = cfg_read(1 << lane, LANE_ACC, words);
+      send(packet);
+      packets.push_back(packet);
+    end
+    packet = dma_read(WRITE_BASE, REGION_WORDS);
+    send(packet);
+    packets.push_back(packet);
+    foreach (packets[i]) begin
+      wait_packet(packets[i], 20000);
+    end
+    progress($sformatf("one bank: lanes finished within %0d cycles, every lane's %0d loads and the DMA's %0d writes and %0d reads are correct",
+                       last_end - first_end, LOADS, REGION_WORDS, REGION_WORDS));
+  endtask
+
   task automatic run_resets();
     power_on_reset();
     progress("reset test: first access after power-on");
@@ -1301,7 +1416,16 @@ module cluster_tb;
             send_setting(ITEM_GAPS, 0);
             send_setting(ITEM_STALL, 0);
           end
-          run_case(name);
+          if (name == "one_bank") begin
+            test_one_bank();
+          end else begin
+            run_case(name);
+          end
+
+          // Follow the protocol case with the bench's own run of all nine requesters on one bank
+          if (name == "order_dma_then_start") begin
+            test_one_bank();
+          end
           cases++;
           name = "";
         end else begin

@@ -46,6 +46,10 @@ module lane_tb;
     return {4'h1, 2'(accumulator), 1'b0, clear, 4'(register), 4'(span - 1), 4'h0, 12'(count - 1)};
   endfunction
 
+  function automatic logic [31:0] streg(int register, int count);
+    return {4'h7, 4'h0, 4'(register), 16'h0, 4'(count - 1)};
+  endfunction
+
   function automatic logic [31:0] cmul(int register, int span, int shift, int count);
     return {4'h2, 2'h0, 1'b0, 1'b0, 4'(register), 4'(span - 1), 4'(shift), 12'(count - 1)};
   endfunction
@@ -171,6 +175,10 @@ module lane_tb;
   // Crossbar model state
   request_t request_queue[$];
   int requests_issued = 0;
+  int first_request_cycle = -1;
+  int last_request_cycle = -1;
+  int request_run = 0;
+  int longest_request_run = 0;
   int usable_grants = 0;
   int grant_edges[$];
   int last_grant_edge = -100;
@@ -304,6 +312,14 @@ module lane_tb;
         request.payload = req_payload;
         request_queue.push_back(request);
         requests_issued++;
+        if (first_request_cycle < 0) begin
+          first_request_cycle = cycle;
+        end
+        request_run = (last_request_cycle == cycle - 1) ? request_run + 1 : 1;
+        if (request_run > longest_request_run) begin
+          longest_request_run = request_run;
+        end
+        last_request_cycle = cycle;
       end
 
       // Deliver responses and check bank reads due at this edge
@@ -1022,6 +1038,198 @@ module lane_tb;
     run_hold_test(32);
   endtask
 
+  // Accumulate full-scale products across the sign and 2^35 boundaries of both parts
+  task automatic run_accumulate_wrap();
+    logic [31:0] source[$];
+    logic [31:0] phases[6];
+    int lengths[6];
+    logic [31:0] factor;
+    longint real_sum;
+    longint imaginary_sum;
+    int base;
+    base = 1024;
+    factor = 32'h8000_8000;
+
+    // With y = -32768 - 32768i each phase adds about +-2^31 to one part
+    phases = '{32'h8000_8000, 32'h7FFF_7FFF, 32'h8000_8000, 32'h7FFF_8000, 32'h8000_7FFF, 32'h7FFF_8000};
+    lengths = '{24, 48, 28, 24, 48, 28};
+    foreach (phases[p]) begin
+      for (int i = 0; i < lengths[p]; i++) begin
+        source.push_back(phases[p]);
+      end
+    end
+    foreach (source[i]) begin
+      put_word((base + i) % BANKS, ((base + i) / BANKS) % ROWS, source[i]);
+    end
+    drain_ports("accumulate wrap fill");
+    write_program(0, load(0, source.size()), cmac(3, 1'b1, 5, 1, source.size()));
+    write_program(1, HALT, HALT);
+    write_register(REG + 5, factor);
+    write_unit_stream(0, base, source.size());
+    write_register(ENTRY, 0);
+    start_kernel();
+    wait_idle("accumulate wrap", 20000);
+    real_sum = 0;
+    imaginary_sum = 0;
+    foreach (source[i]) begin
+      real_sum += real_part(source[i]) * real_part(factor) - imaginary_part(source[i]) * imaginary_part(factor);
+      imaginary_sum += real_part(source[i]) * imaginary_part(factor) + imaginary_part(source[i]) * real_part(factor);
+    end
+    expect_accumulator(3, real_sum, imaginary_sum);
+    wait_accesses("accumulate wrap result");
+    progress($sformatf("accumulate wrap: %0d full-scale products, accumulator 3 matches", source.size()));
+  endtask
+
+  // Check that a looped LOAD issues one request per cycle when nothing conflicts
+  task automatic run_loop_rate();
+    logic [31:0] source[$];
+    int iterations;
+    int loads;
+    int span;
+    int saved_conflict;
+    int saved_foreign;
+    iterations = 32;
+    loads = 8 * iterations;
+    saved_conflict = conflict_percent;
+    saved_foreign = foreign_percent;
+    conflict_percent = 0;
+    foreign_percent = 0;
+    fill_words(3072, loads, source);
+    write_program(0, load(0, 8), cmac(1, 1'b0, 0, 1, 8));
+    write_program(1, loop(0, iterations - 1), loop(0, iterations - 1));
+    write_program(2, HALT, HALT);
+    write_register(REG, 1);
+    write_unit_stream(0, 3072, loads);
+    write_register(ENTRY, 0);
+    wait_accesses("loop rate setup");
+    first_request_cycle = -1;
+    start_kernel();
+    wait_idle("loop rate", 20000);
+    span = last_request_cycle - first_request_cycle + 1;
+    if (first_request_cycle < 0 || span != loads) begin
+      fail($sformatf("loop rate: %0d loads of a looped LOAD 8 took %0d cycles, not one per cycle", loads, span));
+    end
+    conflict_percent = saved_conflict;
+    foreign_percent = saved_foreign;
+    progress($sformatf("loop rate: %0d looped loads issued in %0d cycles", loads, span));
+  endtask
+
+  // Push a result every eighth cycle, as one arrives, then run a kernel at the queue limit
+  task automatic run_store_pace();
+    logic [31:0] source[$];
+    logic [31:0] value;
+    int iterations;
+    int base;
+    int limit;
+    iterations = 24;
+    base = 3584;
+    value = random_word();
+
+    // The execute loop of four words is fetch bound at eight cycles, the datapath's result latency
+    write_program(0, NOP, streg(9, 1));
+    write_program(1, NOP, NOP);
+    write_program(2, NOP, NOP);
+    write_program(3, NOP, loop(0, iterations - 1));
+    write_program(4, NOP, HALT);
+    write_program(8, store(1, iterations), NOP);
+    write_program(9, HALT, NOP);
+    write_register(REG + 9, value);
+    write_unit_stream(1, base, iterations);
+    write_register(ENTRY, 8);
+    wait_accesses("store pace setup");
+    start_kernel();
+    wait_idle("store pace", 20000);
+    for (int i = 0; i < iterations; i++) begin
+      check_word((base + i) % BANKS, ((base + i) / BANKS) % ROWS, value, "store pace");
+    end
+    drain_ports("store pace result");
+    progress($sformatf("store pace: %0d results pushed eight cycles apart, all stored", iterations));
+
+    // Copy 15 words through CMUL ahead of their STORE, the most that a valid kernel may hold back
+    limit = LOAD_QUEUE_DEPTH + 7;
+    fill_words(base + 64, limit, source);
+    write_program(0, load(0, limit), cmul(0, 1, 0, limit));
+    write_program(1, store(1, limit), HALT);
+    write_program(2, HALT, NOP);
+    write_register(REG, 1);
+    write_unit_stream(0, base + 64, limit);
+    write_unit_stream(1, base + 128, limit);
+    write_register(ENTRY, 0);
+    start_kernel();
+    wait_idle("queue limit after store pace", 5000);
+    foreach (source[i]) begin
+      check_word((base + 128 + i) % BANKS, ((base + 128 + i) / BANKS) % ROWS, source[i], "queue limit copy");
+    end
+    drain_ports("queue limit result");
+    progress($sformatf("store pace: a kernel with %0d results ahead of its STORE completes afterwards", limit));
+  endtask
+
+  // Queue single-element CMACs behind starved loads, then release them
+  task automatic run_queued_burst();
+    logic [31:0] source[$];
+    int count;
+    int saved_conflict;
+    int saved_foreign;
+    count = 64;
+    saved_conflict = conflict_percent;
+    saved_foreign = foreign_percent;
+    conflict_percent = 0;
+    foreign_percent = 0;
+    fill_words(2560, count, source);
+    write_program(0, load(0, count), cmac(2, 1'b1, 0, 1, 1));
+    write_program(1, HALT, loop(0, count - 1));
+    write_program(2, NOP, HALT);
+    write_register(REG, 1);
+    write_unit_stream(0, 2560, count);
+    write_register(ENTRY, 0);
+    wait_accesses("burst setup");
+
+    // Starve the loads until the execute queue is full of CMACs
+    starve = 1'b1;
+    start_kernel();
+    wait_cycles(60);
+    longest_request_run = 0;
+    request_run = 0;
+    starve = 1'b0;
+    wait_idle("queued burst", 20000);
+
+    // The fetch unit resolves each LOOP, so at least six queued CMACs pop a load a cycle and free their slots
+    if (longest_request_run < 6) begin
+      fail($sformatf("queued burst: the longest run of requests after the release is %0d cycles, not 6",
+                     longest_request_run));
+    end
+    expect_accumulator(2, real_part(source[count - 1]), imaginary_part(source[count - 1]));
+    wait_accesses("queued burst result");
+    conflict_percent = saved_conflict;
+    foreign_percent = saved_foreign;
+    progress($sformatf("queued burst: %0d requests in a row once the loads were released", longest_request_run));
+  endtask
+
+  // Run one of the bench's own kernels from a reset
+  task automatic run_directed(string name);
+    reset_lane(8);
+    case (name)
+      "accumulate_wrap": run_accumulate_wrap();
+      "loop_rate": run_loop_rate();
+      "queued_burst": run_queued_burst();
+      "store_pace": run_store_pace();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Follow a case with the bench's own kernels on its topic
+  task automatic run_topic(string name);
+    case (name)
+      "lane_arithmetic": run_directed("accumulate_wrap");
+      "lane_loops_streams": begin
+        run_directed("loop_rate");
+        run_directed("queued_burst");
+      end
+      "lane_deadlock_limit": run_directed("store_pace");
+      default: ;
+    endcase
+  endtask
+
   // Stop a run that hangs
   initial begin
     real limit_us;
@@ -1059,6 +1267,7 @@ module lane_tb;
                        clk_period_ns));
     if (test_name == "case") begin
       run_case(case_name);
+      run_topic(case_name);
     end else if (test_name == "workload") begin
       lane_id = 3'(seed % LANES);
       reset_lane(8);
@@ -1072,7 +1281,8 @@ module lane_tb;
       reset_lane(8);
       run_reset_test();
     end else begin
-      fail($sformatf("unknown test %s", test_name));
+      lane_id = 3'(seed % LANES);
+      run_directed(test_name);
     end
     if (!failed) begin
       $display("BENCH PASS");
