@@ -3,9 +3,11 @@ Runs
 
 Each row is one run that decided something. Timing is at the slow corner
 (SS) with the functional constraints, 5% derates and 33 ps of setup
-uncertainty, on ideal clocks before the clock tree. Overflow is the global
-placer's final overflow. Routed figures (routing overflow, DRC count) are
-empty until the levels are routed.
+uncertainty. Placed runs are timed on ideal clocks and routed runs by
+``signoff`` on the extracted layout with propagated clocks. Hold is the worst
+of SS and FF. Overflow is the global placer's final overflow for placed runs
+and the global router's for routed runs. Area is standard cells and macros
+in um\ :sup:`2`.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +72,13 @@ empty until the levels are routed.
      -
      - 72,398 (die 99,650)
      - cluster-place-1
+   * - lane-route-1
+     - lane
+     - GDS, sign-off timing and layout
+     - +28.7
+     - 0
+     - -3.1 at FF (3 endpoints)
+     - 0 (global route)
+     - 0
+     - 4,542 (core 8,250)
+     - lane-route-1

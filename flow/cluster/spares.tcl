@@ -59,7 +59,9 @@ proc place_group { block db dbu name kinds x y } {
   upvar 1 clock_net clock_net scan_enable scan_enable
 
   set tie [odb::dbInst_create $block $tie_master ${name}_tie]
-  set tie_net [odb::dbNet_create $block ${name}_tie]
+  # Name the tie net apart from its cell. With one name for both, a SPEF
+  # reader takes the net's nodes for pins of the cell and drops them.
+  set tie_net [odb::dbNet_create $block ${name}_tied]
   [$tie findITerm $tie_pin] connect $tie_net
   $tie setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $tie setPlacementStatus PLACED

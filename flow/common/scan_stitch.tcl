@@ -22,6 +22,31 @@ foreach inst [$block getInsts] {
 }
 puts "Scan stitch: [llength $flops] scan flops into $chains chains"
 
+# Pick the port buffer in the flops' flavour
+regexp {_ASAP7_75t_(\w+)$} [[[lindex $flops 0 2] getMaster] getName] -> flavour
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
+
+# Remove a tie cell and its net once nothing reads the net
+proc remove_unloaded_tie { block net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+    if { [$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+      lappend ties [$iterm getInst]
+    }
+  }
+  foreach tie $ties {
+    puts "Scan stitch: removed [$tie getName], which tied [$net getName]"
+    odb::dbInst_destroy $tie
+  }
+  odb::dbNet_destroy $net
+}
+
 # Find the input of the port buffer that its tie cell drives
 # A port buffer may stand between the port and its tie cell.
 proc tie_side_buffer_input { net } {
@@ -101,21 +126,33 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
 
   # Hand the last flop to scan_out in place of its tie
+  # Without a port buffer left from placement, the port gets one of its own,
+  # since the last flop also drives logic.
   set scan_output [$block findBTerm "scan_out\[$chain\]"]
   set buffer_input [tie_side_buffer_input [$scan_output getNet]]
   if { $buffer_input eq "" } {
+    set tied_net [$scan_output getNet]
     $scan_output disconnect
-    $scan_output connect $chain_net
+    remove_unloaded_tie $block $tied_net
+    set port_box [$scan_output getBBox]
+    set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $port_net
+    $scan_output connect $port_net
+    $buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
   } else {
+    set tied_net [$buffer_input getNet]
     $buffer_input disconnect
     $buffer_input connect $chain_net
+    remove_unloaded_tie $block $tied_net
   }
   puts "Scan stitch: chain $chain has [llength $ordered] flops"
 }
 
 # Buffer each scan input at its port, as the port buffering before placement
 # saw no load on it
-regexp {_ASAP7_75t_(\w+)$} [[[lindex $flops 0 2] getMaster] getName] -> flavour
 set core_south [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set port [$block findBTerm "scan_in\[$chain\]"]

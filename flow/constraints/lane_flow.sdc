@@ -16,6 +16,14 @@ if { ![file exists [file join $constraints_dir lane_common.sdc]] } {
 }
 source [file join $constraints_dir lane_common.sdc]
 
+# SRAM hold guard
+# The SRAM clock pins hang on register leaves up to 35 um from their drivers,
+# and the flow's estimate fell up to 13 ps short of the extracted hold at FF
+# on their inputs. The flow therefore repairs those inputs to 12 ps more hold
+# uncertainty than the sign-off constraints give.
+set_clock_uncertainty -hold 20 [get_pins {u_bank0/u_sram/u_ram/clk u_bank1/u_sram/u_ram/clk \
+  u_program_store/u_sram/u_ram/clk}]
+
 # Scan enable
 # scan_en changes only while the chains shift at 10 ns, so its paths get nine
 # functional cycles of setup here. Hold stays on the launching edge.

@@ -69,6 +69,11 @@ export LANE_STALL_PATTERNS = u_execute/store_stall_level_reached \
   u_execute/store_words_committed* u_execute/results_in_flight*
 export PRE_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/common/scan_stitch.tcl
 
+# Repair slew and load to 20% inside the Liberty limits. Without a margin the
+# routed datapath's wide fanouts came out up to 26 ps over the 320 ps limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock tree
 # A tree of BUFx12 on M4 and M5 spreads its insertion least. The SRAM clock
 # pins are off the tree while it is built.
@@ -79,6 +84,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # been read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_DIR)/post_cts.tcl
+# Repair hold to 10 ps. A 20 ps margin took 3,068 hold buffers and 6% more
+# cell area, mostly on scan paths, so the SRAM inputs get their own guard in
+# the flow's constraints instead.
 export HOLD_SLACK_MARGIN = 10
 
 # Repair setup to 20 ps of slack after the tree and at global route. The
