@@ -4,12 +4,14 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
 
+SHELL := /bin/bash
 BUILD := build
 SIGNOFF_CORES ?= 4
 
 .PHONY: check test-model test-unit function-lane function-cluster \
   lane-place lane-check cluster-place early-lane early-cluster \
-  model cases lane cluster signoff clean
+  model cases lane-final lane-views cluster-final signoff signoff-lane \
+  signoff-cluster project-checks four-state scan-lane scan-cluster test-scan clean
 
 # Run what CI runs
 check: test-model test-unit function-lane function-cluster lane-check early-lane early-cluster
@@ -47,6 +49,58 @@ early-lane: lane-place
 early-cluster:
 	$(MAKE) -C flow/cluster synth
 	signoff run signoff/cluster.toml --early $(BUILD)/cluster/results/asap7/cluster/base/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cluster-early
+
+# Build both levels to GDS
+LANE_FINAL_DB = $(abspath $(BUILD)/lane/results/asap7/lane/base/6_final.odb)
+
+lane-final:
+	$(MAKE) -C flow lane-final
+
+lane-views: lane-final
+	$(MAKE) -C flow/cluster views LANE_DB=$(LANE_FINAL_DB)
+
+cluster-final: lane-views
+	$(MAKE) -C flow/cluster final LANE_DB=$(LANE_FINAL_DB)
+
+# Sign off both levels in every mode and corner, then run the project's own
+# checks. Every part runs even when one before it fails, so that each check
+# reports a figure, and the target fails at the end if any part failed.
+SIGNOFF_LOGS = $(BUILD)/signoff-logs
+
+signoff: cluster-final
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.status
+	$(MAKE) signoff-lane; echo $$? > $(SIGNOFF_LOGS)/lane.status
+	$(MAKE) signoff-cluster; echo $$? > $(SIGNOFF_LOGS)/cluster.status
+	$(MAKE) project-checks; echo $$? > $(SIGNOFF_LOGS)/project.status
+	@for part in lane cluster project; do \
+	  echo "signoff: $$part exit status $$(cat $(SIGNOFF_LOGS)/$$part.status)"; \
+	done
+	@! grep -qv '^0$$' $(SIGNOFF_LOGS)/*.status
+
+signoff-lane:
+	signoff run signoff/lane.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/lane.log; exit $${PIPESTATUS[0]}
+
+signoff-cluster:
+	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/cluster.log; exit $${PIPESTATUS[0]}
+
+# Measure what sign-off does not
+project-checks: four-state scan-lane scan-cluster
+
+# Flush every scan chain of the final netlists
+scan-lane:
+	python3 scripts/scan_shift_sim.py $(BUILD)/lane/results/asap7/lane/base/6_final.odb --work $(BUILD)/scan/lane
+
+scan-cluster:
+	python3 scripts/scan_shift_sim.py $(BUILD)/cluster/results/asap7/cluster/base/6_final.odb \
+	  $(BUILD)/lane/results/asap7/lane/base/6_final.odb --top vpu_cluster --simulator verilator --work $(BUILD)/scan/cluster
+
+# Test the scan simulation on good and broken chains
+test-scan:
+	python3 -m pytest -q -rs tests/scan
+
+four-state:
+	python3 scripts/four_state_check.py cluster
 
 # Check the crossbar protocol models (outside CI)
 model:
