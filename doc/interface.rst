@@ -523,6 +523,10 @@ instruction queue has fewer than five free entries, and no word is ever
 pushed into a full queue. A lockstep kernel ends when the controller has
 issued its last word and every lane is idle.
 
+``bc_hold`` follows the queue occupancy in decoupled mode too, so it can rise
+while no lockstep kernel runs. The controller reads it only while it issues
+words, and you can ignore it at other times.
+
 Cluster
 -------
 

@@ -289,8 +289,11 @@ is the bench case that the counterexample calls for at full size.
      - ``queue credits conserved`` at edge 1. Without it, no overflow in more
        than 4.8 million states before the 300 s limit, because with two
        requesters a head waits at most one cycle.
-     - As M1. The early credit overflows only when a head waits, so the case
-       needs all nine requesters on one bank.
+     - As M1. The early credit overflows only when a head waits. The
+       cluster bench run ``one_bank`` puts all nine requesters on one bank
+       and fails on an RTL copy with the early credit. On that copy
+       ``order_dma_then_start``, with seven lanes and the DMA on one bank,
+       also fails, but only at its watchdog.
    * - P3
      - Pipeline model: the slot is released at the load-queue write (edge 6)
        instead of the pop (edge 7), slot invariant removed
