@@ -82,3 +82,13 @@ in um\ :sup:`2`.
      - 0
      - 4,542 (core 8,250)
      - lane-route-1
+   * - lane-route-2
+     - lane
+     - GDS, ``SIGNOFF PASS``
+     - +27.7
+     - 0
+     - +7.0 at FF
+     - 0 (global route)
+     - 0
+     - 4,559 (core 8,250)
+     - lane-route-2

@@ -13,7 +13,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if { [$master isBlock] } {
     set group macro
-  } elseif { [string match "TAP*" [$master getName]] || [string match "PHY_*" [$inst getName]] } {
+  } elseif { [string match "TAP*" [$master getName]] || [string match "FILLER*" [$master getName]]
+             || [string match "DECAP*" [$master getName]] || [string match "PHY_*" [$inst getName]] } {
     continue
   } else {
     set name [$inst getName]
