@@ -11,10 +11,11 @@ SIGNOFF_CORES ?= 4
 .PHONY: check test-model test-unit function-lane function-cluster \
   lane-place lane-check cluster-place early-lane early-cluster \
   model cases lane-final lane-views cluster-final signoff signoff-lane \
-  signoff-cluster project-checks four-state scan-lane scan-cluster test-scan clean
+  signoff-cluster project-checks four-state scan-lane scan-cluster test-scan targets-lane targets-cluster \
+  flat-timing test-scripts clean
 
 # Run what CI runs
-check: test-model test-unit function-lane function-cluster lane-check early-lane early-cluster
+check: test-model test-unit function-lane function-cluster lane-check test-scan test-scripts early-lane early-cluster
 	@echo "check: all stages passed"
 
 # Test the reference model and the generated cases
@@ -85,7 +86,22 @@ signoff-cluster:
 	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/cluster.log; exit $${PIPESTATUS[0]}
 
 # Measure what sign-off does not
-project-checks: four-state scan-lane scan-cluster
+project-checks: four-state scan-lane scan-cluster targets-lane targets-cluster flat-timing
+
+# Hold both levels to the floorplan, SLVT, spare and B0 reserve targets
+targets-lane:
+	openroad -threads 2 -python -exit scripts/check_targets.py lane
+
+targets-cluster:
+	openroad -threads 2 -python -exit scripts/check_targets.py cluster
+
+# Time both levels flat, from the netlists and extractions of their sign-off runs
+flat-timing:
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Test the target and flat timing checks on small good and broken designs
+test-scripts:
+	python3 -m pytest -q tests/scripts
 
 # Flush every scan chain of the final netlists
 scan-lane:
