@@ -56,11 +56,22 @@ the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command that CI runs: model tests, unit benches, both benches with mutants through `signoff`, the lane flow through placement with its floorplan and constraint checks, and `signoff --early` on each level |
+| `make check` | The test command that CI runs: model tests, unit benches, both benches with mutants through `signoff`, the lane flow through placement with its floorplan and constraint checks, the tests of the scan simulation and of the target and flat timing checks, and `signoff --early` on each level |
+| `make signoff` | Builds the lane and the cluster to GDS, writes the lane's views for the cluster, runs `signoff run` on the lane and then on the cluster (modes `func` and `shift` at SS, TT and FF), then the project's own checks below |
+| `make lane-final`, `make cluster-final` | Each level's flow to GDS. Each stage runs again only when its inputs' content changes |
+| `make project-checks` | The four-state reset simulation, the scan shift simulation through every chain of both levels, the target checks of both levels and the flat timing, which `signoff` does not measure |
 | `make model` | The Murphi models of the crossbar protocol (about 4 minutes, outside CI) |
 | `make cases` | Regenerates tests/cases/ from the reference model |
-| `make lane-place`, `make cluster-place` | Each level's flow through placement |
-| `python3 scripts/four_state_check.py` | The four-state reset simulation of both levels in Icarus |
+
+The project's own checks each print their figure and fail when they can't
+run. They are:
+
+| Target | Script | What it measures |
+|---|---|---|
+| `four-state` | scripts/four_state_check.py | No control output of the cluster is unknown after reset, in Icarus 13 |
+| `scan-lane`, `scan-cluster` | scripts/scan_shift_sim.py | Patterns shifted through every scan chain of the final netlists |
+| `targets-lane`, `targets-cluster` | scripts/check_targets.py | Utilization, outline, channels, SRAMs, pin sides and order, SLVT share, spares, B0 reserve |
+| `flat-timing` | scripts/flat_timing.tcl | Both levels timed flat from their sign-off netlists and extractions, every mode and corner |
 
 ## Layout
 
