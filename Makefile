@@ -53,6 +53,7 @@ early-cluster:
 
 # Build both levels to GDS
 LANE_FINAL_DB = $(abspath $(BUILD)/lane/results/asap7/lane/base/6_final.odb)
+CLUSTER_RESULTS ?= $(BUILD)/cluster/results/asap7/cluster/base
 
 lane-final:
 	$(MAKE) -C flow lane-final
@@ -83,7 +84,7 @@ signoff-lane:
 	signoff run signoff/lane.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/lane.log; exit $${PIPESTATUS[0]}
 
 signoff-cluster:
-	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/cluster.log; exit $${PIPESTATUS[0]}
+	signoff run signoff/cluster.toml -D cluster_results=$(CLUSTER_RESULTS) -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/cluster.log; exit $${PIPESTATUS[0]}
 
 # Measure what sign-off does not
 project-checks: four-state scan-lane scan-cluster targets-lane targets-cluster flat-timing
@@ -93,7 +94,7 @@ targets-lane:
 	openroad -threads 2 -python -exit scripts/check_targets.py lane
 
 targets-cluster:
-	openroad -threads 2 -python -exit scripts/check_targets.py cluster
+	openroad -threads 2 -python -exit scripts/check_targets.py cluster --odb $(CLUSTER_RESULTS)/6_final.odb
 
 # Time both levels flat, from the netlists and extractions of their sign-off runs
 flat-timing:
@@ -108,7 +109,7 @@ scan-lane:
 	python3 scripts/scan_shift_sim.py $(BUILD)/lane/results/asap7/lane/base/6_final.odb --work $(BUILD)/scan/lane
 
 scan-cluster:
-	python3 scripts/scan_shift_sim.py $(BUILD)/cluster/results/asap7/cluster/base/6_final.odb \
+	python3 scripts/scan_shift_sim.py $(CLUSTER_RESULTS)/6_final.odb \
 	  $(BUILD)/lane/results/asap7/lane/base/6_final.odb --top vpu_cluster --simulator verilator --work $(BUILD)/scan/cluster
 
 # Test the scan simulation on good and broken chains

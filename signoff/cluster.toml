@@ -1,10 +1,15 @@
 include = "signoff/cluster.limits.toml"
 design = "designs/cluster.json"
 
+# The flow's results folder; a trial run of the flow elsewhere is judged with
+# -D cluster_results=FOLDER
+[vars]
+cluster_results = "build/cluster/results/asap7/cluster/base"
+
 [files]
-synth = "build/cluster/results/asap7/cluster/base/1_2_yosys.v"
-odb = "build/cluster/results/asap7/cluster/base/6_final.odb"
-gds = "build/cluster/results/asap7/cluster/base/6_final.gds"
+synth = "$cluster_results/1_2_yosys.v"
+odb = "$cluster_results/6_final.odb"
+gds = "$cluster_results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -10,34 +10,39 @@ broadcast program counter (lockstep mode). The lane is hardened once as
 holds the crossbar, the lockstep controller, the link interface, the packet
 decoder and the DMA engine. The cluster places 24 SRAMs.
 
-![Placed lane, coloured by unit](runs/lane_placed.png)
-
-The placed lane above (run `lane-place-1`, one colour per unit) shows the
-three SRAMs on the north edge, the banks' port registers and the queues along the south edge where
-every port lies, and the execute sequencer with its datapath (purple) in the
-middle. runs/cluster_placed.png shows the placed cluster.
-
 ## Status
 
-The design is not signed off. The RTL, benches, reference model, protocol
-models and the flows through placement exist at full size for both levels.
-Clock trees, routing, GDS and the full sign-off run are the next step, so
-every routed figure below is still open. The figures come from the RTL as of
-commit cdf327b and the flow as of commit deb6821. The next commit only removes
-a lane exception that matched no path.
+The lane is signed off. `signoff run signoff/lane.toml` passed every group
+in both modes at SS, TT and FF (run `lane-route-2`, flow as of commit
+4954cc5, RTL frozen at commit cdf327b). The cluster top has its clock trunk
+and is globally routed with no overflow, but it has not reached GDS, so the
+cluster and the design as a whole are not signed off. The cluster's items
+stand in signoff/pending.
+
+![Routed lane, coloured by unit](runs/lane_routed.png)
+
+The routed lane above (run `lane-route-2`, one colour per unit, fill and tap
+cells left out) shows the three SRAMs on the north edge, the banks' port
+registers and the queues along the south edge where every port lies, and the
+execute sequencer with its datapath (purple) in the middle.
+runs/cluster_placed.png shows the placed cluster.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup uncertainty, placed within 5% of the period | Lane +44.9 ps, cluster +100.0 ps worst setup slack, 0 TNS at both (ideal clocks) | `lane-place-1`, `cluster-place-3` |
-| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | +100.0 ps (no margin left) and +281.7 ps | `cluster-place-3`, `lane-place-1` |
+| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.7 ps setup at SS, +7.0 ps hold at FF, both modes, after extraction. Cluster -67.5 ps at global route, not routed | `lane-route-2`, `cluster-route-1` |
+| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration -67.5 ps at global route (miss). Stall +206.9 ps on the routed lane | `cluster-route-1`, `lane-route-2` |
 | Complex MACs per lane per cycle at least 0.98 | 0.995 (8,192 MACs per lane) | cluster bench, workload |
 | Granted accesses per cycle at least LANES - 1 | 7.964 of 8 | cluster bench, workload |
-| SLVT at most 25% of cells per level | 0% at both levels | `lane-place-1`, `cluster-place-3` |
-| Partition utilization 52%, outline 1.5:1 | 52.2%, 112.59 x 75.06 um | `lane-place-1` |
-| Channels between partitions at most 10 um | 5.35 um | `cluster-place-3` |
-| Spares at least 2% of routed instances | Lane 518 and top 784 placed (2.5% each); routed counts open | `lane-place-1`, `cluster-place-3` |
-| Mutants, coverage (90% lines and branches) | Lane 29/30 and 18/20, cluster 27/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
-| Setup and hold after routing at SS and FF, IR drop, DRC, LVS | Not run yet | |
+| SLVT at most 25% of cells per level | Lane 0.8% routed, cluster 0% at global route | `lane-route-2`, `cluster-route-1` |
+| Partition utilization 52%, outline 1.5:1 | 52.2% placed and 55.3% routed (miss), 112.59 x 75.06 um | `lane-place-1`, `lane-route-2` |
+| Channels between partitions at most 10 um | 5.35 um | `cluster-route-1` |
+| 24 SRAMs placed | 24, three in each of the eight lanes | `cluster-route-1` |
+| Pin sides and order | Every lane port on the spine edge and every cluster port on the west edge, in the plan's group order. 17 of 36 lane buses interleave (miss) | `lane-route-2`, `cluster-route-1` |
+| Spares at least 2% of routed instances | Lane 518 of 23,452 (2.21%) routed, top 792 of 34,563 (2.29%) at global route | `lane-route-2`, `cluster-route-1` |
+| Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster not run | `lane-route-2` |
+| Static IR drop at most 1.5% per level | Lane passes the sign-off check. Cluster not run | `lane-route-2` |
+| Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
+| DRC and LVS | Lane clean. Cluster not run | `lane-route-2` |
 
 The cells of the first synthesis are 21,456 for a lane and 27,833 for the top,
 so eight lanes come to about 199,500 cells against the estimate of 218,000.
@@ -46,6 +51,9 @@ corrected to these counts rather than padded.
 
 Figures that involve the SRAMs rest on the kit's typical-only SRAM timing
 views and are estimates.
+
+The RTL is frozen at commit cdf327b (runs/rtl-freeze.rst). An RTL change from
+here needs a reason from a report, a review row or a failing test.
 
 ## Running
 
