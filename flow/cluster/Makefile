@@ -20,18 +20,27 @@ LANE_VIEWS ?= $(REPO_ROOT)/build/lane/views
 LANE_VARS = $(LANE_WORK)/objects/asap7/lane/base/vars.sh
 LANE_VIEWS_SDC = $(REPO_ROOT)/flow/constraints/lane_func.sdc
 
-# Use the lane's list of cells to avoid, for the same reasons.
+# Use the lane's list of cells to avoid, for the same reasons, and map
+# without SLVT as the lane does.
 CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+CLUSTER_SYNTH_DONT_USE = $(CLUSTER_DONT_USE) *_ASAP7_75t_SL
+
+# The lane's layout, which the GDS of the top takes in
+LANE_GDS ?= $(LANE_WORK)/results/asap7/lane/base/6_final.gds
 
 # Pin the thread count, so that runs repeat.
+CLUSTER_CORES ?= 4
+CLUSTER_ORFS_SYNTH = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CLUSTER_CONFIG) \
+  WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_CORES) DONT_USE_CELLS='$(CLUSTER_SYNTH_DONT_USE)' \
+  LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_GDS)
 CLUSTER_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CLUSTER_CONFIG) \
-  WORK_HOME=$(CLUSTER_WORK) NUM_CORES=4 DONT_USE_CELLS='$(CLUSTER_DONT_USE)' \
-  LANE_VIEWS=$(LANE_VIEWS)
+  WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_CORES) DONT_USE_CELLS='$(CLUSTER_DONT_USE)' \
+  LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_GDS)
 
 LANE_CORNERS = slow fast typical
 LANE_VIEW_FILES = $(LANE_VIEWS)/vpu_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/vpu_lane_$(corner).lib)
 
-.PHONY: views synth floorplan place vars check early clean
+.PHONY: views synth floorplan place cts route final vars check early scan clean
 
 views: $(LANE_VIEW_FILES)
 
@@ -47,22 +56,49 @@ $(LANE_VIEWS)/vpu_lane_%.lib: $(LANE_DB) $(LANE_VIEWS_SDC) $(REPO_ROOT)/flow/lan
 	  openroad -no_splash -no_init -exit $(REPO_ROOT)/flow/lane/write_views.tcl"
 
 # Start the cluster over when the lane views change, because ORFS does not
-# track them.
+# track them. The views are compared by content, since a copy may keep an
+# older time stamp.
 CLUSTER_VIEWS_STAMP = $(CLUSTER_WORK)/lane_views.stamp
+CLUSTER_VIEWS_SUM = $(CLUSTER_WORK)/lane_views.md5
 
-$(CLUSTER_VIEWS_STAMP): $(LANE_VIEW_FILES)
-	rm -rf $(CLUSTER_WORK)/results $(CLUSTER_WORK)/logs $(CLUSTER_WORK)/reports $(CLUSTER_WORK)/objects
+$(CLUSTER_VIEWS_SUM): $(LANE_VIEW_FILES) FORCE
 	mkdir -p $(CLUSTER_WORK)
+	md5sum $(LANE_VIEW_FILES) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CLUSTER_VIEWS_STAMP): $(CLUSTER_VIEWS_SUM)
+	rm -rf $(CLUSTER_WORK)/results $(CLUSTER_WORK)/logs $(CLUSTER_WORK)/reports $(CLUSTER_WORK)/objects
 	touch $@
 
-synth: $(CLUSTER_VIEWS_STAMP)
-	$(CLUSTER_ORFS) synth
+.PHONY: FORCE
+FORCE:
 
-floorplan: $(CLUSTER_VIEWS_STAMP)
+# Synthesis runs first with its own cell list, so that the later stages never
+# synthesize again with the list of the placement.
+synth: $(CLUSTER_VIEWS_STAMP)
+	$(CLUSTER_ORFS_SYNTH) synth
+
+floorplan: synth
 	$(CLUSTER_ORFS) floorplan
 
-place: $(CLUSTER_VIEWS_STAMP)
+place: synth
 	$(CLUSTER_ORFS) place
+
+cts: synth
+	$(CLUSTER_ORFS) cts
+
+route: synth
+	$(CLUSTER_ORFS) route
+
+# Finish with the fill, the final report and the merged GDS, then trace the
+# scan chains of the final database.
+final: synth $(LANE_GDS)
+	$(CLUSTER_ORFS) finish
+	$(MAKE) scan SCAN_DB=$(CLUSTER_RESULTS)/6_final.odb
+
+$(LANE_GDS):
+	@echo "final: the lane's GDS $(LANE_GDS) is not built yet, run the lane to its final stage first"
+	@exit 1
 
 vars:
 	$(CLUSTER_ORFS) vars
@@ -81,6 +117,17 @@ check: place vars
 early: place
 	cd $(REPO_ROOT) && signoff run signoff/cluster.toml --early $(CLUSTER_RESULTS)/3_place.odb \
 	  --out $(CLUSTER_WORK)/signoff-early
+
+# Trace each scan chain from port to port through the lanes, and write the
+# chain lengths and inversions. The lane's own chains are read from LANE_DB.
+SCAN_DB ?= $(CLUSTER_RESULTS)/6_final.odb
+SCAN_REPORT ?= $(CLUSTER_WORK)/reports/asap7/cluster/base/scan_chains.rpt
+
+scan: vars
+	test -f $(SCAN_DB) || { echo "scan: $(SCAN_DB) does not exist"; exit 1; }
+	mkdir -p $(dir $(SCAN_REPORT))
+	bash -c ". $(CLUSTER_OBJECTS)/vars.sh && SCAN_REPORT_DB=$(SCAN_DB) SCAN_REPORT_LANE_DB=$(LANE_DB) \
+	  SCAN_REPORT_FILE=$(SCAN_REPORT) openroad -no_splash -no_init -threads 1 -exit $(CURDIR)/scan_report.tcl"
 
 clean:
 	rm -rf $(CLUSTER_WORK)

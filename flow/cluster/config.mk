@@ -13,13 +13,16 @@ export DESIGN_NICKNAME = cluster
 export VERILOG_FILES ?= $(REPO_ROOT)/rtl/common/vpu_pkg.sv \
   $(filter-out %/vpu_pkg.sv,$(sort $(wildcard $(REPO_ROOT)/rtl/common/*.sv))) \
   $(sort $(wildcard $(REPO_ROOT)/rtl/cluster/*.sv))
-export SDC_FILE = $(REPO_ROOT)/flow/constraints/cluster_func.sdc
+export SDC_FILE = $(REPO_ROOT)/flow/constraints/cluster_flow.sdc
+export CLUSTER_SDC_FILE = $(SDC_FILE)
 export SYNTH_BLACKBOXES = vpu_lane
 
-# Lane views
+# Lane views and layout
 LANE_VIEWS ?= $(REPO_ROOT)/build/lane/views
+LANE_GDS ?= $(REPO_ROOT)/build/lane/results/asap7/lane/base/6_final.gds
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/vpu_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/vpu_lane_slow.lib
+export ADDITIONAL_GDS = $(LANE_GDS)
 
 # Corners
 # Each corner reads the lane view written at that corner.
@@ -30,9 +33,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/vpu_lane_fast.lib
 
 # Threshold flavours
 # LVT comes first, so it gives the flops and clock buffers. RVT also holds the
-# port driving cell that the SDC names. SLVT is left out, because synthesis
-# with it gave the top 27% SLVT cells, over the limit of 25%.
-export ASAP7_USE_VT = LVT RVT
+# port driving cell that the SDC names. Synthesis with SLVT gave the top 27%
+# SLVT cells, over the limit of 25%, so the Makefile maps without it. Timing
+# repair may still swap SLVT in, which the arbitration path needs on global
+# routes.
+export ASAP7_USE_VT = LVT RVT SLVT
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -80,3 +85,35 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # reserve that the arbitration and select path keeps at SS for the B0 change.
 export CLUSTER_SETUP_RESERVE = 100
 export POST_DETAIL_PLACE_TCL = $(CLUSTER_DIR)/place_repair.tcl
+
+# Clock tree
+# The top's scan chains are stitched first, so that the tree and the repair
+# see the final netlist. clk then gets its own trunk along the spine, with the
+# lanes on its column nets, and the tree builder completes only the register
+# taps, the gated nets and link_clk.
+# The clock gates lead their registers by the gate and its own tree, 85 to
+# 112 ps (median 94) at SS on the first built tree. The flow constraints give
+# the gates that lead while the clock is still ideal.
+export PRE_CTS_TCL = $(CLUSTER_DIR)/pre_cts.tcl
+export CLUSTER_GATE_ADVANCE = 95
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CLUSTER_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+export CLUSTER_TAP_SINKS = 100
+
+# Timing repair after the tree runs in POST_CTS_TCL, once the registers are
+# balanced to the lanes and the port budgets are read again. From there on,
+# setup is repaired to the B0 reserve and hold to 5 ps at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CLUSTER_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+# Global route repairs setup to the B0 reserve again, and the timing on the
+# global routes is reported after it.
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/post_global_route.tcl
+
+# Final report
+# The spares must stay at 2% or more of the routed instances.
+export POST_FINAL_REPORT_TCL = $(CLUSTER_DIR)/final_report.tcl
+export CLUSTER_SPARE_MIN_PCT = 2.0
