@@ -68,8 +68,16 @@ share of that path is about 936 ps on global routes, against the 778 ps that
 the lane's port budget leaves the top. Three rounds of repair on the routed
 nets brought it to -31.6 ps and did not converge, because with LVT and RVT
 only each repair buffers and moves wires. The flow now loads SLVT for repair,
-while synthesis still maps without it, and the cluster is being rebuilt from
-synthesis with that setting.
+while synthesis still maps without it. Rebuilt from synthesis with that
+setting, the cluster met the reserve on global routes in the first round::
+
+    Global route repair: round 1 starts at setup 100.1 ps, arbitration 100.1 ps
+    Timing summary: slow setup 100.1 ps, hold 8.5 ps
+    Timing summary: fast setup 336.0 ps, hold 4.9 ps
+    Timing summary: arbitration and select 100.1 ps at the slowest corner, reserve 100 ps, kept
+
+That database uses 3.7% SLVT cells and 341 hold buffers at global route. Its
+detailed route had started but not finished when this pass ended.
 
 A detailed route was started on the -67.5 ps database with the stock repair
 only, so that the cluster would reach GDS however dirty. Its first pass left
@@ -78,20 +86,23 @@ only, so that the cluster would reach GDS however dirty. Its first pass left
 Figures on the globally routed database
 ---------------------------------------
 
-From ``signoff run signoff/cluster.toml --early`` on that database::
+From ``signoff run signoff/cluster.toml --early`` on the database with the
+stock repair::
 
     PASS  placement    2 of 2 items passed
     PASS  exceptions   3 of 3 items passed
     PASS  constrained  19 of 19 items passed
     PASS  sdc          23 of 23 items passed
 
-From ``scripts/check_targets.py cluster`` with placement parasitics, which
-makes the reserve figures estimates::
+From ``scripts/check_targets.py cluster`` on the SLVT database, with
+placement parasitics, which makes the reserve figure an estimate that reads
+11 ps below the global-route figure above::
 
-    spares: 792 free of 792 spares over 34563 instances (2.29%) ... : pass
+    slvt: 1276 of 34147 standard cells (3.7%) ... at most 25%: pass
+    spares: 784 free of 784 spares over 34155 instances (2.30%) ... at least 2%: pass
     channels: 5.346 to 5.346 um (widest u_lane6 to u_lane7), at most 10 um: pass
     cluster srams: 24 SRAMs placed, 8 lanes of 3: pass
-    b0 arbitration reserve: ... worst setup slack 69.7 ps from u_xbar_request/head_valid[1]$_SDFF_PN0_/QN to u_lane6/bank1_wdata[24], at least 100 ps at SS: MISS
+    b0 arbitration reserve: ... worst setup slack 89.1 ps from u_xbar_request/head_valid[7]$_SDFF_PN0_/QN to u_lane4/bank0_wdata[10], at least 100 ps at SS: MISS
 
 .. list-table::
    :header-rows: 1
@@ -99,27 +110,38 @@ makes the reserve figures estimates::
    * - Figure
      - cluster-place-3
      - Global route, stock repair
-     - Global route, three more rounds
+     - Three more rounds
+     - SLVT for repair
    * - Worst setup slack, SS
      - +100.0 ps (ideal clocks)
      - -67.5 ps
      - -31.6 ps
+     - +100.1 ps
    * - Arbitration and select
      - +100.0 ps
      - -67.5 ps
      - -31.6 ps
+     - +100.1 ps
    * - Worst hold slack
      -
      - +3.7 ps at FF
      - +5.0 ps at FF
+     - +4.9 ps at FF
    * - Global route overflow
      -
      - 0
      - 0
-   * - Cell area and utilization
+     - 0
+   * - SLVT share
+     - 0%
+     - 0%
+     - 0%
+     - 3.7%
+   * - Cell area
      - 72,398 um\ :sup:`2`
-     - 72,937 um\ :sup:`2` (74%)
+     - 72,937 um\ :sup:`2`
      -
+     - 72,924 um\ :sup:`2`
 
 Not run on the cluster in this pass: detailed routing to the end, fill, GDS,
 every sign-off group past the early checks, the scan shift simulation of the

@@ -92,3 +92,23 @@ in um\ :sup:`2`.
      - 0
      - 4,559 (core 8,250)
      - lane-route-2
+   * - cluster-route-1
+     - cluster
+     - global route, stock repair
+     - -67.5
+     -
+     - +3.7 at FF
+     - 0 (global route)
+     -
+     - 72,937 (die 99,650)
+     - cluster-route-1
+   * - cluster-route-1, SLVT
+     - cluster
+     - global route, SLVT for repair
+     - +100.1
+     - 0
+     - +4.9 at FF
+     - 0 (global route)
+     -
+     - 72,924 (die 99,650)
+     - cluster-route-1

@@ -29,16 +29,16 @@ runs/cluster_placed.png shows the placed cluster.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.7 ps setup at SS, +7.0 ps hold at FF, both modes, after extraction. Cluster -67.5 ps at global route, not routed | `lane-route-2`, `cluster-route-1` |
-| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration -67.5 ps at global route (miss). Stall +206.9 ps on the routed lane | `cluster-route-1`, `lane-route-2` |
+| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.7 ps setup at SS, +7.0 ps hold at FF, both modes, after extraction. Cluster +100.1 ps setup and +4.9 ps hold at global route with SLVT for repair, not yet through detailed routing | `lane-route-2`, `cluster-route-1` |
+| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration +100.1 ps at global route (kept, before detailed routing). Stall +206.9 ps on the routed lane | `cluster-route-1`, `lane-route-2` |
 | Complex MACs per lane per cycle at least 0.98 | 0.995 (8,192 MACs per lane) | cluster bench, workload |
 | Granted accesses per cycle at least LANES - 1 | 7.964 of 8 | cluster bench, workload |
-| SLVT at most 25% of cells per level | Lane 0.8% routed, cluster 0% at global route | `lane-route-2`, `cluster-route-1` |
+| SLVT at most 25% of cells per level | Lane 0.8% routed, cluster 3.7% at global route | `lane-route-2`, `cluster-route-1` |
 | Partition utilization 52%, outline 1.5:1 | 52.2% placed and 55.3% routed (miss), 112.59 x 75.06 um | `lane-place-1`, `lane-route-2` |
 | Channels between partitions at most 10 um | 5.35 um | `cluster-route-1` |
 | 24 SRAMs placed | 24, three in each of the eight lanes | `cluster-route-1` |
 | Pin sides and order | Every lane port on the spine edge and every cluster port on the west edge, in the plan's group order. 17 of 36 lane buses interleave (miss) | `lane-route-2`, `cluster-route-1` |
-| Spares at least 2% of routed instances | Lane 518 of 23,452 (2.21%) routed, top 792 of 34,563 (2.29%) at global route | `lane-route-2`, `cluster-route-1` |
+| Spares at least 2% of routed instances | Lane 518 of 23,452 (2.21%) routed, top 784 of 34,155 (2.30%) at global route | `lane-route-2`, `cluster-route-1` |
 | Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster not run | `lane-route-2` |
 | Static IR drop at most 1.5% per level | Lane passes the sign-off check. Cluster not run | `lane-route-2` |
 | Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
