@@ -146,3 +146,12 @@ placement parasitics, which makes the reserve figure an estimate that reads
 Not run on the cluster in this pass: detailed routing to the end, fill, GDS,
 every sign-off group past the early checks, the scan shift simulation of the
 cluster's nine chains and the flat timing.
+
+The first detailed-route pass of the SLVT database left 34,449 markers, 84%
+of them between x = 160 and 300 um in the crossbar block, mostly shorts and
+end-of-line spacing on M2 and M3, while M5 to M7 carried 1 to 12% of the
+wiring. The crossbar cells stood at 38 to 60% of the rows there and the spine
+east of it at 1 to 4%. The next run's settings lower the region and place
+densities to 0.30 and 0.40 and reserve more of M2 and M3 at global route
+(adjustments 0.5, 0.35, 0.2 and 0.1 on M2, M3, M4 and M5 to M7). They have
+not been run yet.

@@ -75,8 +75,13 @@ export IO_PLACER_V = M5
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/spares.tcl
-export CLUSTER_REGION_DENSITY = 0.45
-export PLACE_DENSITY = 0.55
+# The crossbar block is wiring-bound. At a region density of 0.45 and a place
+# density of 0.55 its cells stood at 38 to 60% of the rows between x = 160 and
+# 300 um, while the spine east of it held 1 to 4%, and detailed routing left
+# over 30,000 markers there after its first pass. Both densities are lowered
+# so that the block and the west end spread over more of the free spine.
+export CLUSTER_REGION_DENSITY = 0.30
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
