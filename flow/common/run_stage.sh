@@ -19,6 +19,9 @@ done
 shift
 
 # Hash the stage's inputs
+# Paths are hashed relative to the checkout, so that a stage built in another
+# checkout of the same commit is kept.
+root=$(cd "$(dirname "$0")/../.." && pwd)
 key=$(
   {
     if [ "$previous" != "-" ]; then
@@ -27,10 +30,10 @@ key=$(
     fi
     for input in "${inputs[@]}"; do
       [ -f "$input" ] || { echo "run_stage: input $input is missing" >&2; exit 2; }
-      echo "$input"
+      echo "${input#"$root"/}"
       sha256sum < "$input"
     done
-    printf '%s\n' "$@"
+    printf '%s\n' "$@" | sed "s|$root|.|g"
   } | sha256sum | cut -d' ' -f1
 )
 

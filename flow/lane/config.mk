@@ -40,11 +40,12 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # Floorplan
-# Synthesis gave 2,960 um2 of cells, the scan swap adds 300 um2, and the SRAMs
-# take 1,063 um2. At 52% that needs 8,315 um2 of core, which at 1.5:1 is 274
-# rows (111.51 x 73.98 um). The core sits two rows inside the outline.
-export DIE_AREA = 0 0 112.59 75.06
-export CORE_AREA = 0.54 0.54 112.05 74.52
+# The routed lane-route-2 held 3,496 um2 of cells, the tree and repairs
+# included, where the plan counted 3,100, and the SRAMs take 1,063 um2. At
+# 52% that needs 8,770 um2 of core. At 1.5:1 the outline is 282 rows high
+# plus two rows inside it on each side (115.83 x 77.22 um, 2,145 sites wide).
+export DIE_AREA = 0 0 115.83 77.22
+export CORE_AREA = 0.54 0.54 115.29 76.68
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

@@ -37,7 +37,9 @@ foreach group $groups {
   if { [llength $slots] > 0 } {
     lappend slots {*}[lrepeat $group_gap {}]
   }
-  foreach entry [lsort -index 1 -integer [lsort -index 0 $group]] {
+  # Sort by bit first, because lsort is stable and the sort by bus name then
+  # keeps each bus's bits together in ascending order.
+  foreach entry [lsort -index 0 [lsort -index 1 -integer $group]] {
     lappend slots [lindex $entry 2]
   }
 }
