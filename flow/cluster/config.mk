@@ -48,13 +48,13 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # Floorplan
-# Lanes stand 117.936 um apart (273 times 0.432 um, the common multiple of the
+# Lanes stand 121.392 um apart (281 times 0.432 um, the common multiple of the
 # site width and the M5 track pitch), so every lane pin lies on an M5 track
-# and every lane on the site grid. That leaves 5.346 um channels. Two lane
-# rows of 75.06 um and a spine of 60.21 um (223 rows) make the core height.
+# and every lane on the site grid. That leaves 5.562 um channels. Two lane
+# rows of 77.22 um and a spine of 60.21 um (223 rows) make the core height.
 # The core sits 1.296 um (27 tracks) and 1.08 um (four rows) inside the die.
-export DIE_AREA = 0 0 468.99 212.49
-export CORE_AREA = 1.296 1.08 467.694 211.41
+export DIE_AREA = 0 0 482.598 216.81
+export CORE_AREA = 1.296 1.08 481.302 215.73
 export MACRO_PLACEMENT_TCL = $(CLUSTER_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(REPO_ROOT)/flow/common/scan_swap.tcl
 export IO_CONSTRAINTS = $(CLUSTER_DIR)/pins.tcl
@@ -117,6 +117,13 @@ export HOLD_SLACK_MARGIN = 5
 # global routes is reported after it.
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/post_global_route.tcl
+
+# Bound both routers, so that a congested run ends with its reports instead
+# of running on. Global route stops after ten rounds of congestion repair and
+# leaves any overflow to detailed routing, which stops after 20 passes. The
+# sign-off DRC then counts what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Final report
 # The spares must stay at 2% or more of the routed instances.
