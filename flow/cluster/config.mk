@@ -19,7 +19,7 @@ export SYNTH_BLACKBOXES = vpu_lane
 
 # Lane views and layout
 LANE_VIEWS ?= $(REPO_ROOT)/build/lane/views
-LANE_GDS ?= $(REPO_ROOT)/build/lane/results/asap7/lane/base/6_final.gds
+LANE_GDS ?= $(REPO_ROOT)/build/lane/results/asap7/lane/eco/6_final.gds
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/vpu_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/vpu_lane_slow.lib
 export ADDITIONAL_GDS = $(LANE_GDS)
@@ -75,13 +75,15 @@ export IO_PLACER_V = M5
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/spares.tcl
-# The crossbar block is wiring-bound. At a region density of 0.45 and a place
-# density of 0.55 its cells stood at 38 to 60% of the rows between x = 160 and
-# 300 um, while the spine east of it held 1 to 4%, and detailed routing left
-# over 30,000 markers there after its first pass. Both densities are lowered
-# so that the block and the west end spread over more of the free spine.
-export CLUSTER_REGION_DENSITY = 0.30
-export PLACE_DENSITY = 0.40
+# The crossbar block is wiring-bound, and its arbitration path sets the
+# clock. At a region density of 0.45 and a place density of 0.55 the block's
+# cells stood at 38 to 60% of its rows, and detailed routing left over 30,000
+# markers there after its first pass. Spreading it at 0.30 and 0.40 stretched
+# the path from the queue heads through the arbiters to the bank write data,
+# and setup after placement fell from +100 ps to -579 ps, so the densities
+# stay at 0.45 and 0.55 and congestion is left to the router's settings.
+export CLUSTER_REGION_DENSITY = 0.45
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -120,10 +122,10 @@ export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/post_global_route.tcl
 
 # Bound both routers, so that a congested run ends with its reports instead
 # of running on. Global route stops after ten rounds of congestion repair and
-# leaves any overflow to detailed routing, which stops after 20 passes. The
+# leaves any overflow to detailed routing, which stops after ten passes. The
 # sign-off DRC then counts what is left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # Final report
 # The spares must stay at 2% or more of the routed instances.
