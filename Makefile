@@ -52,11 +52,11 @@ early-cluster:
 	signoff run signoff/cluster.toml --early $(BUILD)/cluster/results/asap7/cluster/base/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cluster-early
 
 # Build both levels to GDS
-LANE_FINAL_DB = $(abspath $(BUILD)/lane/results/asap7/lane/base/6_final.odb)
+LANE_FINAL_DB = $(abspath $(BUILD)/lane/results/asap7/lane/eco/6_final.odb)
 CLUSTER_RESULTS ?= $(BUILD)/cluster/results/asap7/cluster/base
 
 lane-final:
-	$(MAKE) -C flow lane-final
+	$(MAKE) -C flow lane-eco
 
 lane-views: lane-final
 	$(MAKE) -C flow/cluster views LANE_DB=$(LANE_FINAL_DB)
@@ -106,11 +106,11 @@ test-scripts:
 
 # Flush every scan chain of the final netlists
 scan-lane:
-	python3 scripts/scan_shift_sim.py $(BUILD)/lane/results/asap7/lane/base/6_final.odb --work $(BUILD)/scan/lane
+	python3 scripts/scan_shift_sim.py $(LANE_FINAL_DB) --work $(BUILD)/scan/lane
 
 scan-cluster:
 	python3 scripts/scan_shift_sim.py $(CLUSTER_RESULTS)/6_final.odb \
-	  $(BUILD)/lane/results/asap7/lane/base/6_final.odb --top vpu_cluster --simulator verilator --work $(BUILD)/scan/cluster
+	  $(LANE_FINAL_DB) --top vpu_cluster --simulator verilator --work $(BUILD)/scan/cluster
 
 # Test the scan simulation on good and broken chains
 test-scan:

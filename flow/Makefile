@@ -26,7 +26,7 @@ LANE_ORFS_SYNTH = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
 LANE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
   WORK_HOME=$(LANE_WORK) NUM_CORES=8 DONT_USE_CELLS='$(LANE_DONT_USE)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco-run \
   lane-vars lane-check lane-ci lane-clean
 
 # Stages
@@ -36,7 +36,9 @@ LANE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
 STAGE = $(CURDIR)/common/run_stage.sh
 LANE_STAMPS = $(LANE_WORK)/stamps
 RTL_FILES = $(sort $(wildcard $(REPO_ROOT)/rtl/common/*.sv $(REPO_ROOT)/rtl/lane/*.sv))
-LANE_SETTINGS = $(CURDIR)/Makefile $(LANE_CONFIG) $(STAGE) \
+# This Makefile itself is not an input: what it passes to a stage is in the
+# stage's command, which is hashed, so a new stage leaves the others kept.
+LANE_SETTINGS = $(LANE_CONFIG) $(STAGE) \
   $(wildcard $(CURDIR)/constraints/lane_*.sdc)
 
 lane-synth:
@@ -63,6 +65,25 @@ lane-route: lane-cts
 lane-final: lane-route
 	$(STAGE) $(LANE_STAMPS)/final.stamp $(LANE_STAMPS)/route.stamp -- \
 	  $(LANE_ORFS) do-finish do-gds
+
+# Repair the last slew and load misses on the routed lane, as a variant of
+# its own, then write its final report and GDS. The variant's final database
+# is the lane that the cluster and sign-off take.
+LANE_ECO_OBJECTS = $(LANE_WORK)/objects/asap7/lane/eco
+LANE_ECO_LOGS = $(LANE_WORK)/logs/asap7/lane/eco
+LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/lane/eco
+LANE_ECO_REPORTS = $(LANE_WORK)/reports/asap7/lane/eco
+
+lane-eco: lane-final
+	$(STAGE) $(LANE_STAMPS)/eco.stamp $(LANE_STAMPS)/final.stamp $(CURDIR)/lane/eco.tcl -- \
+	  $(MAKE) -C $(CURDIR) lane-eco-run
+
+lane-eco-run:
+	$(LANE_ORFS) FLOW_VARIANT=eco vars
+	mkdir -p $(LANE_ECO_LOGS) $(LANE_ECO_RESULTS) $(LANE_ECO_REPORTS)
+	bash -c "set -o pipefail; . $(LANE_ECO_OBJECTS)/vars.sh && cd $(FLOW_HOME) && LANE_ECO_BASE=../base \
+	  openroad -no_splash -no_init -threads 8 -exit $(CURDIR)/lane/eco.tcl 2>&1 | tee $(LANE_ECO_LOGS)/5_4_eco.log"
+	$(LANE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 lane-vars:
 	$(LANE_ORFS) vars

@@ -28,6 +28,10 @@ SLVT_SHARE_MAX = 0.25
 SPARE_SHARE_MIN = 0.02
 RESERVE_PS = 100.0
 
+# Final databases
+# The lane ends with a routed ECO, which the flow writes as a variant.
+FINAL_VARIANT = {"lane": "eco", "cluster": "base"}
+
 # Port orders
 LANE_PORT_GROUPS = ("req_", "rsp_", "bank0_", "bank1_", "bc_", "cfg_")
 LANE_CLOCK_PORT = "clk"
@@ -442,7 +446,7 @@ def main():
     arguments = parser.parse_args()
 
     level = arguments.level
-    results = REPOSITORY / "build" / level / "results" / "asap7" / level / "base"
+    results = REPOSITORY / "build" / level / "results" / "asap7" / level / FINAL_VARIANT[level]
     database = pathlib.Path(arguments.odb or results / "6_final.odb")
     spef = arguments.spef
     if spef is None and not arguments.estimate:
@@ -473,7 +477,7 @@ def main():
             lanes_placed = check_lane_rows(block)
 
             # Count the SRAMs of every lane copy in the lane's own database
-            lane_results = REPOSITORY / "build" / "lane" / "results" / "asap7" / "lane" / "base"
+            lane_results = REPOSITORY / "build" / "lane" / "results" / "asap7" / "lane" / FINAL_VARIANT["lane"]
             lane_database = pathlib.Path(arguments.lane_odb or lane_results / "6_final.odb")
             require_file(lane_database, "lane database")
             lane_db = odb.dbDatabase.create()

@@ -36,7 +36,7 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 [[macro]]
 name = "vpu_lane"
 lef = "build/lane/views/vpu_lane.lef"
-gds = "build/lane/results/asap7/lane/base/6_final.gds"
+gds = "build/lane/results/asap7/lane/eco/6_final.gds"
 lib = { slow = "build/lane/views/vpu_lane_slow.lib", fast = "build/lane/views/vpu_lane_fast.lib", typical = "build/lane/views/vpu_lane_typical.lib" }
 
 [[timing.port]]

@@ -26,7 +26,7 @@ CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 CLUSTER_SYNTH_DONT_USE = $(CLUSTER_DONT_USE) *_ASAP7_75t_SL
 
 # The lane's layout, which the GDS of the top takes in
-LANE_GDS ?= $(LANE_WORK)/results/asap7/lane/base/6_final.gds
+LANE_GDS ?= $(LANE_WORK)/results/asap7/lane/eco/6_final.gds
 
 # Pin the thread count, so that runs repeat.
 CLUSTER_CORES ?= 8
