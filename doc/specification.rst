@@ -155,10 +155,12 @@ Floorplan
 Lane
 ~~~~
 
-The lane holds about 3,100 um\ :sup:`2` of standard cells and 1,063
-um\ :sup:`2` of SRAM (two 8.36 x 42 um banks and one 16.72 x 21.6 um program
-store). At 52% utilization the core needs 8,010 um\ :sup:`2`, which at 1.5:1
-is 110 x 73 um. The SRAMs stand along the north edge, away from the spine. The
+The lane holds about 3,500 um\ :sup:`2` of standard cells once it is routed,
+clock tree and repair buffers included, and 1,063 um\ :sup:`2` of SRAM (two
+8.36 x 42 um banks and one 16.72 x 21.6 um program store). The plan's first
+estimate was 3,100 um\ :sup:`2` of cells, and the outline was corrected to
+the routed figure. At 52% utilization the core needs 8,770 um\ :sup:`2`, and
+the outline is 115.83 x 77.22 um at 1.5:1. The SRAMs stand along the north edge, away from the spine. The
 banks sit at the west and east ends with their pin edges facing inward (the
 west bank is mirrored, because every SRAM pin lies on its left edge), and the
 program store stands between them. SRAM pins and spine ports therefore never
@@ -174,8 +176,8 @@ and M2 rails, M5 and M6 straps, and its supply pins on M6.
 Cluster
 ~~~~~~~
 
-The cluster is about 470 x 210 um. Four lanes and three 5 um channels make a
-row of 455 um. The north row holds ``u_lane0`` to ``u_lane3`` west to east in
+The cluster is 482.6 x 216.8 um. Four lanes and three 5.6 um channels make a
+row of 480 um. The north row holds ``u_lane0`` to ``u_lane3`` west to east in
 R0. The south row holds ``u_lane4`` to ``u_lane7`` in MX, so that every port
 edge faces the spine and the pin order reads the same in both rows. The spine
 between the rows is 60 um high. That height is set by its east-west wiring

@@ -112,3 +112,43 @@ in um\ :sup:`2`.
      -
      - 72,924 (die 99,650)
      - cluster-route-1
+   * - cluster-route-2
+     - cluster
+     - global route, stopped
+     - -629.5 (after the tree)
+     - -29,465
+     -
+     - not converged
+     -
+     -
+     - cluster-route-2
+   * - lane-route-3
+     - lane
+     - GDS, sign-off fails on 26 slew pins at FF
+     - +25.6
+     - 0
+     - +4.0 at FF
+     - 0 (global route)
+     - 0
+     - 4,562 (core 8,737)
+     - lane-route-3
+   * - lane-route-3, ECO
+     - lane
+     - GDS, ``SIGNOFF PASS``
+     - +27.3
+     - 0
+     - +4.0 at FF
+     - 0 (global route)
+     - 0
+     - 4,563 (core 8,737)
+     - lane-route-3
+   * - cluster-route-3
+     - cluster
+     - global route, detailed route running
+     - +99.9
+     - 0
+     - +5.0 at FF
+     - 0 (global route)
+     - 4,426 after the fourth detailed pass
+     -
+     - cluster-route-3

@@ -13,15 +13,15 @@ decoder and the DMA engine. The cluster places 24 SRAMs.
 ## Status
 
 The lane is signed off. `signoff run signoff/lane.toml` passed every group
-in both modes at SS, TT and FF (run `lane-route-2`, flow as of commit
-4954cc5, RTL frozen at commit cdf327b). The cluster top has its clock trunk
-and is globally routed with no overflow, but it has not reached GDS, so the
-cluster and the design as a whole are not signed off. The cluster's items
-stand in signoff/pending.
+in both modes at SS, TT and FF on the lane of run `lane-route-3` after its
+routed ECO (RTL frozen at commit cdf327b). The cluster top is globally routed
+with no overflow and meets its 100 ps reserve there (run `cluster-route-3`),
+but it has not finished detailed routing, so the cluster and the design as a
+whole are not signed off. The cluster's items stand in signoff/pending.
 
 ![Routed lane, coloured by unit](runs/lane_routed.png)
 
-The routed lane above (run `lane-route-2`, one colour per unit, fill and tap
+The routed lane above (run `lane-route-3`, one colour per unit, fill and tap
 cells left out) shows the three SRAMs on the north edge, the banks' port
 registers and the queues along the south edge where every port lies, and the
 execute sequencer with its datapath (purple) in the middle.
@@ -29,20 +29,20 @@ runs/cluster_placed.png shows the placed cluster.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.7 ps setup at SS, +7.0 ps hold at FF, both modes, after extraction. Cluster +100.1 ps setup and +4.9 ps hold at global route with SLVT for repair, not yet through detailed routing | `lane-route-2`, `cluster-route-1` |
-| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration +100.1 ps at global route (kept, before detailed routing). Stall +206.9 ps on the routed lane | `cluster-route-1`, `lane-route-2` |
+| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster +99.9 ps setup and +5.0 ps hold at global route, not yet through detailed routing | `lane-route-3`, `cluster-route-3` |
+| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration +100.7 ps at global route (kept, before detailed routing). Stall +290.0 ps on the routed lane | `cluster-route-3`, `lane-route-3` |
 | Complex MACs per lane per cycle at least 0.98 | 0.995 (8,192 MACs per lane) | cluster bench, workload |
 | Granted accesses per cycle at least LANES - 1 | 7.964 of 8 | cluster bench, workload |
-| SLVT at most 25% of cells per level | Lane 0.8% routed, cluster 3.7% at global route | `lane-route-2`, `cluster-route-1` |
-| Partition utilization 52%, outline 1.5:1 | 52.2% placed and 55.3% routed (miss), 112.59 x 75.06 um | `lane-place-1`, `lane-route-2` |
-| Channels between partitions at most 10 um | 5.35 um | `cluster-route-1` |
+| SLVT at most 25% of cells per level | Lane 0.8% routed, cluster 3.7% at global route | `lane-route-3`, `cluster-route-1` |
+| Partition utilization 52%, outline 1.5:1 | 52.2% routed, 115.83 x 77.22 um | `lane-route-3` |
+| Channels between partitions at most 10 um | 5.56 um | `cluster-route-3` floorplan |
 | 24 SRAMs placed | 24, three in each of the eight lanes | `cluster-route-1` |
-| Pin sides and order | Every lane port on the spine edge and every cluster port on the west edge, in the plan's group order. 17 of 36 lane buses interleave (miss) | `lane-route-2`, `cluster-route-1` |
-| Spares at least 2% of routed instances | Lane 518 of 23,452 (2.21%) routed, top 784 of 34,155 (2.30%) at global route | `lane-route-2`, `cluster-route-1` |
-| Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster not run | `lane-route-2` |
-| Static IR drop at most 1.5% per level | Lane passes the sign-off check. Cluster not run | `lane-route-2` |
+| Pin sides and order | Every lane port on the spine edge and every cluster port on the west edge, in the plan's group order, and 36 of 36 lane buses in one ascending run | `lane-route-3`, `cluster-route-1` |
+| Spares at least 2% of routed instances | Lane 518 of 23,503 (2.20%) routed, top 784 of 34,155 (2.30%) at global route | `lane-route-3`, `cluster-route-1` |
+| Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster not run | `lane-route-3` |
+| Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV). Cluster not run | `lane-route-3` |
 | Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
-| DRC and LVS | Lane clean. Cluster not run | `lane-route-2` |
+| DRC and LVS | Lane clean. Cluster not run | `lane-route-3` |
 
 The cells of the first synthesis are 21,456 for a lane and 27,833 for the top,
 so eight lanes come to about 199,500 cells against the estimate of 218,000.
@@ -66,7 +66,7 @@ the project's sign-off.
 |---|---|
 | `make check` | The test command that CI runs: model tests, unit benches, both benches with mutants through `signoff`, the lane flow through placement with its floorplan and constraint checks, the tests of the scan simulation and of the target and flat timing checks, and `signoff --early` on each level |
 | `make signoff` | Builds the lane and the cluster to GDS, writes the lane's views for the cluster, runs `signoff run` on the lane and then on the cluster (modes `func` and `shift` at SS, TT and FF), then the project's own checks below |
-| `make lane-final`, `make cluster-final` | Each level's flow to GDS. Each stage runs again only when its inputs' content changes |
+| `make lane-final`, `make cluster-final` | Each level's flow to GDS, the lane ending with its routed ECO stage. Each lane stage runs again only when its inputs' content changes |
 | `make project-checks` | The four-state reset simulation, the scan shift simulation through every chain of both levels, the target checks of both levels and the flat timing, which `signoff` does not measure |
 | `make model` | The Murphi models of the crossbar protocol (about 4 minutes, outside CI) |
 | `make cases` | Regenerates tests/cases/ from the reference model |
