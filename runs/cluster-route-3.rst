@@ -45,8 +45,26 @@ The crossbar block still crowds M2 and M3. The markers after each pass were::
     [INFO DRT-0199]   Number of violations = 17044.
     [INFO DRT-0199]   Number of violations = 6562.
     [INFO DRT-0199]   Number of violations = 4426.
+    ...
+    [INFO DRT-0199]   Number of violations = 1815.
+    [INFO DRT-0199]   Number of violations = 1494.
+    [INFO ANT-0002] Found 0 net violations.
 
-The first pass took 19 minutes and the second 26 on eight threads.
+The router's end iteration of 10 gave eleven passes, from the 0th to the
+10th. The first pass took 19 minutes and the second 26 on eight threads, the
+later ones 8 to 12 minutes each, and routing took under three hours. The
+database left with 1,494 markers went on to fill, the final report and GDS,
+so that sign-off could count them.
+
+Finishing through the flow's own ``finish`` target failed first. The lane
+views had been written again after the lane's ECO, and the flow's
+date-based rules took their newer dates for a change of input and began the
+cluster again from synthesis. It was stopped in global placement, before it
+reached the clock tree, and the finishing steps were then run directly
+(``do-finish`` and ``do-gds``) on the routed database, which it had not
+touched. The cluster Makefile compares the views by content and so would
+also start the cluster over, which is right, since the views did change by
+up to 1.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +90,12 @@ The first pass took 19 minutes and the second 26 on eight threads.
    * - Markers after the first detailed pass
      - 34,449
      - 36,463
+
+The flow's final report on the extracted top, with the markers still in it,
+reads ``worst slack max 69.70`` and ``tns max 0.00`` at SS.
+runs/cluster_routed.png shows the routed top by unit, with fill and tap
+cells left out: the crossbar block at the spine centre and the link, decoder
+and DMA at the west end.
 
 The cluster was built with the lane views written before the lane's ECO.
 Those written after it differ by at most 1.2 ps in any table value, with the
