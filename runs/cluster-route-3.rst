@@ -100,3 +100,24 @@ and DMA at the west end.
 The cluster was built with the lane views written before the lane's ECO.
 Those written after it differ by at most 1.2 ps in any table value, with the
 same abstract.
+
+First sign-off run
+------------------
+
+``signoff run signoff/cluster.toml`` on the finished top::
+
+    FAIL  parasitics   0 of 3 items passed
+    FAIL  electrical   7 of 13 items passed
+    FAIL  slack        21 of 33 items passed
+    FAIL  lvs          6 of 7 items passed
+        fail shorts: 33 shorts
+    FAIL  routing      3 of 23 items passed
+    PASS  mutants      2 of 2 items passed
+
+Func setup passes at every corner, with +69.7 ps at SS on the arbitration
+path from ``u_xbar_request/head_valid[0]`` to ``u_lane5``, which is 30.3 ps
+short of the B0 reserve. Hold misses by up to 15 ps on spare flop outputs
+into scan inputs. The scan shift simulation of the nine chains passed
+(38,575 scan flops), and the four-state run passed. The drc group, the
+target check and flat timing had not finished or could not run when this
+record was written, and signoff/pending lists each item.

@@ -81,8 +81,8 @@ lappend libraries $library_dir/fakeram7_256x32.lib $library_dir/fakeram7_128x64.
 # Check every input before reading any
 set lane_netlist $lane_out/layout/final.v
 set cluster_netlist $cluster_out/layout/final.v
-set lane_spef $lane_out/parasitics/$corner.spef
-set cluster_spef $cluster_out/parasitics/$corner.spef
+set lane_spef $lane_out/parasitics/$tag.spef
+set cluster_spef $cluster_out/parasitics/$tag.spef
 set sdc $constraints_dir/cluster_$mode.sdc
 foreach path [concat $libraries [list $lane_netlist $cluster_netlist $lane_spef $cluster_spef $sdc]] {
   if { ![file isfile $path] } {

@@ -88,7 +88,7 @@ def inputs(tmp_path):
         (tmp_path / level / "layout").mkdir(parents=True)
         (tmp_path / level / "parasitics").mkdir()
         (tmp_path / level / "layout" / "final.v").write_text(netlist)
-    for corner in ("slow", "fast", "typical"):
+    for corner in ("SS", "FF", "TT"):
         (tmp_path / "lane" / "parasitics" / f"{corner}.spef").write_text(
             spef("vpu_lane", [("clk", "I"), ("data_in", "I"), ("data_out", "O")], LANE_NETS))
         (tmp_path / "cluster" / "parasitics" / f"{corner}.spef").write_text(
@@ -130,7 +130,7 @@ def test_lane_crossing_is_reported(inputs):
 
 
 def test_missing_lane_parasitics_fail(inputs):
-    (inputs / "lane" / "parasitics" / "fast.spef").unlink()
+    (inputs / "lane" / "parasitics" / "FF.spef").unlink()
     result = flat_timing(inputs, FLAT_CORNERS="slow fast", FLAT_MODES="func")
     assert result.returncode == 1
     assert "flat_timing func fast: FAIL (could not run)" in result.stdout
@@ -146,7 +146,7 @@ def test_missing_netlist_fails(inputs):
 
 
 def test_unannotated_lane_net_fails(inputs):
-    drop_net(inputs / "lane" / "parasitics" / "slow.spef", "n1")
+    drop_net(inputs / "lane" / "parasitics" / "SS.spef", "n1")
     result = flat_timing(inputs, FLAT_CORNER="slow", FLAT_MODE="func")
     assert result.returncode == 1
     assert "2 of them on timed nets" in result.stdout
@@ -154,7 +154,7 @@ def test_unannotated_lane_net_fails(inputs):
 
 
 def test_missing_top_half_of_a_boundary_net_fails(inputs):
-    drop_net(inputs / "cluster" / "parasitics" / "slow.spef", "a1")
+    drop_net(inputs / "cluster" / "parasitics" / "SS.spef", "a1")
     result = flat_timing(inputs, FLAT_CORNER="slow", FLAT_MODE="func")
     assert result.returncode == 1
     assert "1 partially unannotated drivers, 1 of them on timed nets" in result.stdout

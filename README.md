@@ -16,8 +16,8 @@ The lane is signed off. `signoff run signoff/lane.toml` passed every group
 in both modes at SS, TT and FF on the lane of run `lane-route-3` after its
 routed ECO (RTL frozen at commit cdf327b). The cluster top is globally routed
 with no overflow and meets its 100 ps reserve there (run `cluster-route-3`),
-but it has not finished detailed routing, so the cluster and the design as a
-whole are not signed off. The cluster's items stand in signoff/pending.
+its detailed route ended with 1,494 markers, and its first full sign-off run
+fails, so the cluster and the design as a whole are not signed off. The cluster's items stand in signoff/pending.
 
 ![Routed lane, coloured by unit](runs/lane_routed.png)
 
@@ -39,10 +39,10 @@ runs/cluster_placed.png shows the placed cluster.
 | 24 SRAMs placed | 24, three in each of the eight lanes | `cluster-route-1` |
 | Pin sides and order | Every lane port on the spine edge and every cluster port on the west edge, in the plan's group order, and 36 of 36 lane buses in one ascending run | `lane-route-3`, `cluster-route-1` |
 | Spares at least 2% of routed instances | Lane 518 of 23,503 (2.20%) routed, top 784 of 34,155 (2.30%) at global route | `lane-route-3`, `cluster-route-1` |
-| Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster not run | `lane-route-3` |
+| Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster 9 chains, 38,575 scan flops, pass | `lane-route-3`, `cluster-route-3` |
 | Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV). Cluster not run | `lane-route-3` |
 | Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
-| DRC and LVS | Lane clean. Cluster not run | `lane-route-3` |
+| DRC and LVS | Lane clean. Cluster LVS finds 33 shorts from 1,494 routing markers left in the crossbar block (miss) | `lane-route-3`, `cluster-route-3` |
 
 The cells of the first synthesis are 21,456 for a lane and 27,833 for the top,
 so eight lanes come to about 199,500 cells against the estimate of 218,000.
