@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 4
 
 .PHONY: check test-model test-unit function-lane function-cluster \
   lane-place lane-check cluster-place early-lane early-cluster \
-  model cases lane-final lane-views cluster-final signoff signoff-lane \
+  model cases lane-final lane-views cluster-final signoff lane-signoff-status signoff-lane \
   signoff-cluster project-checks four-state scan-lane scan-cluster test-scan targets-lane targets-cluster \
   flat-timing test-scripts clean
 
@@ -52,39 +52,49 @@ early-cluster:
 	signoff run signoff/cluster.toml --early $(BUILD)/cluster/results/asap7/cluster/base/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cluster-early
 
 # Build both levels to GDS
+# Each flow takes one job at a time, also under make -j2, because the flow's
+# own rules are not written for parallel jobs.
 LANE_FINAL_DB = $(abspath $(BUILD)/lane/results/asap7/lane/eco/6_final.odb)
 CLUSTER_RESULTS ?= $(BUILD)/cluster/results/asap7/cluster/base
 
 lane-final:
-	$(MAKE) -C flow lane-eco
+	$(MAKE) -j1 -C flow lane-eco
 
 lane-views: lane-final
-	$(MAKE) -C flow/cluster views LANE_DB=$(LANE_FINAL_DB)
+	$(MAKE) -j1 -C flow/cluster views LANE_DB=$(LANE_FINAL_DB)
 
 cluster-final: lane-views
-	$(MAKE) -C flow/cluster final LANE_DB=$(LANE_FINAL_DB)
+	$(MAKE) -j1 -C flow/cluster final LANE_DB=$(LANE_FINAL_DB)
 
 # Sign off both levels in every mode and corner, then run the project's own
 # checks. Every part runs even when one before it fails, so that each check
-# reports a figure, and the target fails at the end if any part failed.
+# reports a figure, and the target fails at the end if any part failed. With
+# make -j2 the lane's sign-off runs on LANE_SIGNOFF_CORES beside the cluster's
+# build. SIGNOFF_RECORD=--record writes both levels' figures to
+# runs/signoff.csv.
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
+LANE_SIGNOFF_CORES ?= 4
+SIGNOFF_RECORD ?=
 
-signoff: cluster-final
-	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/*.status
-	$(MAKE) signoff-lane; echo $$? > $(SIGNOFF_LOGS)/lane.status
+signoff: lane-signoff-status cluster-final
 	$(MAKE) signoff-cluster; echo $$? > $(SIGNOFF_LOGS)/cluster.status
 	$(MAKE) project-checks; echo $$? > $(SIGNOFF_LOGS)/project.status
 	@for part in lane cluster project; do \
 	  echo "signoff: $$part exit status $$(cat $(SIGNOFF_LOGS)/$$part.status)"; \
 	done
-	@! grep -qv '^0$$' $(SIGNOFF_LOGS)/*.status
+	@! grep -qv '^0$$' $(SIGNOFF_LOGS)/lane.status $(SIGNOFF_LOGS)/cluster.status $(SIGNOFF_LOGS)/project.status
+
+lane-signoff-status: lane-final
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) signoff-lane; echo $$? > $(SIGNOFF_LOGS)/lane.status
 
 signoff-lane:
-	signoff run signoff/lane.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/lane.log; exit $${PIPESTATUS[0]}
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/lane.toml -j $(LANE_SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/lane.log; exit $${PIPESTATUS[0]}
 
 signoff-cluster:
-	signoff run signoff/cluster.toml -D cluster_results=$(CLUSTER_RESULTS) -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/cluster.log; exit $${PIPESTATUS[0]}
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/cluster.toml -D cluster_results=$(CLUSTER_RESULTS) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/cluster.log; exit $${PIPESTATUS[0]}
 
 # Measure what sign-off does not
 project-checks: four-state scan-lane scan-cluster targets-lane targets-cluster flat-timing

@@ -13,7 +13,7 @@ proc add_delay_stage { inst_name pin_name } {
   }
   set name clock_delay_$::clock_delay_index
   insert_buffer -buffer_cell $::env(CLUSTER_TRUNK_BUFFER) -load_pins $pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
   incr ::clock_delay_count
   estimate_parasitics -placement
 }
@@ -66,10 +66,10 @@ foreach entry [lsort -index 0 -integer $register_roots] {
     }
   }
   if { [llength $column_units] > 0 } {
-    delay_until $root A $column_units $target $corner
+    delay_until ${root}_buffer A $column_units $target $corner
   }
   dict for {tap units} $tap_units {
-    delay_until $tap A $units $target $corner
+    delay_until ${tap}_buffer A $units $target $corner
     if { $tap eq $gate_tap } {
       foreach gate $units {
         delay_until $gate CLK [list $gate] $target $corner

@@ -65,9 +65,12 @@ proc pin_y { iterm } {
 }
 
 # Add a trunk buffer that drives a new net
+# The net takes the given name and the buffer that name with _buffer added.
+# With one name for both, yosys refuses the exported netlist and the SPEF
+# reader drops the net's nodes.
 set ::clock_trunk_buffers {}
 proc add_trunk_buffer { block master name x y input_net } {
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   [$buffer findITerm A] connect $input_net
   set output_net [odb::dbNet_create $block $name]
   $output_net setSigType CLOCK
@@ -239,6 +242,9 @@ foreach inst [$block getInsts] {
   }
 }
 lappend tree_nets [[[$block findBTerm link_clk] getNet] getName]
+# Build the gated trees without double spacing. In run cluster-route-3 the
+# tree builder gave 211 clock nets a non-default rule, and their roots in
+# the crossbar block stood among the markers that detailed routing left.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
-  -clk_nets [join $tree_nets " "]]
+  -apply_ndr none -clk_nets [join $tree_nets " "]]
 puts "Clock trunk: [llength $::clock_trunk_buffers] trunk buffers, [llength $tree_nets] nets left to the tree builder"

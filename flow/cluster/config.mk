@@ -87,6 +87,15 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Slew and load repair
+# Every repair_design aims 20% under the slew and load limits. Run
+# cluster-route-3 repaired to the limits on global routes and then read 717
+# pins over the 320 ps slew limit at SS after detailed routing, most of them
+# buffers that repair had placed in the crossbar block.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export CLUSTER_PORT_BUFFER = BUFx4_ASAP7_75t_L
+
 # Timing repair
 # Setup is repaired to 100 ps of slack after detailed placement. That is the
 # reserve that the arbitration and select path keeps at SS for the B0 change.
@@ -109,10 +118,13 @@ export CLUSTER_TAP_SINKS = 100
 
 # Timing repair after the tree runs in POST_CTS_TCL, once the registers are
 # balanced to the lanes and the port budgets are read again. From there on,
-# setup is repaired to the B0 reserve and hold to 5 ps at both corners.
+# setup is repaired to the B0 reserve and hold to 15 ps at both corners.
+# Run cluster-route-3 repaired hold to 5 ps and lost 20 ps of it between
+# global routes and sign-off, on scan paths from spare flops into the gated
+# crossbar queues.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CLUSTER_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 # Global route repairs setup to the B0 reserve again, and the timing on the

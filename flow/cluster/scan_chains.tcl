@@ -271,7 +271,7 @@ if { $link_port_net == "NULL" } {
   set link_port_net [odb::dbNet_create $block "scan_in\[$link_chain\]"]
   $link_input connect $link_port_net
 }
-set link_start_net [odb::dbNet_create $block scan_in_buffer_$link_chain]
+set link_start_net [odb::dbNet_create $block scan_in_buffered_$link_chain]
 add_port_buffer $block $port_buffer scan_in_buffer_$link_chain $link_port_net $link_start_net $link_input
 lassign [pin_centre [[$block findInst scan_in_buffer_$link_chain] findITerm Y]] start_x start_y
 set ordered [end_on_plain_flop [nearest_neighbour_order $link_flops $start_x $start_y]]

@@ -45,13 +45,26 @@ set_output_delay {*}$core_outside -max $status_delay $status_outputs
 set_output_delay {*}$core_outside -min 0 $status_outputs
 
 # Scan ports
-# The chains shift on clk, and each mode sets the time taken outside the die.
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# The last chain shifts on link_clk and the others on clk, and each mode sets
+# the time taken outside the die. On clk the link chain's port paths fell
+# under the crossing bound.
+set link_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set scan_inputs {}
+set scan_outputs {}
+for { set chain 0 } { $chain < $link_chain } { incr chain } {
+  lappend scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core_outside -max $scan_delay $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $scan_delay $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+set link_scan_input [get_ports "scan_in\[$link_chain\]"]
+set link_scan_output [get_ports "scan_out\[$link_chain\]"]
+set_input_delay {*}$link_outside -max $scan_delay $link_scan_input
+set_input_delay {*}$link_outside -min 0 $link_scan_input
+set_output_delay {*}$link_outside -max $scan_delay $link_scan_output
+set_output_delay {*}$link_outside -min 0 $link_scan_output
 
 # Asynchronous resets
 # rst_n and link_rst_n clear their synchronizers without a clock. Each port
