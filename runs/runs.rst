@@ -144,11 +144,11 @@ in um\ :sup:`2`.
      - lane-route-3
    * - cluster-route-3
      - cluster
-     - global route, detailed route running
-     - +99.9
+     - GDS, ``SIGNOFF FAIL`` (16 groups passed)
+     - +69.7
      - 0
-     - +5.0 at FF
+     - -15.0
      - 0 (global route)
-     - 4,426 after the fourth detailed pass
+     - 1,494 routing markers
      -
      - cluster-route-3
