@@ -108,8 +108,15 @@ eight threads. The markers and the time of each pass were:
    * - 9
      - 1,681
      - 12.8
+   * - 10
+     - 1,353
+     - 18.4
 
-Passes 1 to 4 shared the machine with a second router on six threads, an
+Passes 0 to 4 shared the machine with a second router on six threads, an
 experiment from the same global route with an end iteration of 30, which
 was stopped after its third pass to free the cores. Its first three passes
 gave the same markers as this run.
+
+Routing took 2 hours and 44 minutes and ended with 1,353 markers and no
+antenna violations. The database with its markers went on to fill, the final
+report and GDS, so that sign-off could count them.
