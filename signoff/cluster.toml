@@ -61,3 +61,37 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.link_open", "u_link.u_inbound_fifo.read_gray", "u_link.u_inbound_fifo.read_pointer[3]", "u_link.u_inbound_fifo.write_gray", "u_link.u_inbound_fifo.write_pointer[3]", "u_link.u_outbound_fifo.read_gray", "u_link.u_outbound_fifo.read_pointer[3]", "u_link.u_outbound_fifo.write_gray", "u_link.u_outbound_fifo.write_pointer[3]"]
+reason = "Gray-coded pointers of the two link FIFOs and the link-open level, each through two flip-flops. Synthesis shares each Gray code's top bit with the binary pointer's."
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_reset.link_sync_stage1", "u_reset.link_sync_stage2"]
+reason = "The link reset is asserted at once and released through two link_clk flip-flops."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.core_sync_stage1", "u_reset.core_sync_stage2"]
+reason = "The core reset is asserted at once and released through two clk flip-flops."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_sync_stage2", "u_reset.link_sync_stage2"]
+reason = "Each synchronized reset passes into the other domain through a two-flop synchronizer of its own."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_outbound_fifo.g_entry[*].entry_value"]
+to = ["u_link.link_tx_data", "u_link.tx_cut", "u_link.tx_remaining"]
+reason = "Outbound FIFO words are read on link_clk only behind the synchronized write pointer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_inbound_fifo.g_entry[*].entry_value"]
+to = ["u_link.in_beat_data", "u_link.in_beat_first"]
+reason = "Inbound FIFO words are read on clk only behind the synchronized write pointer."
