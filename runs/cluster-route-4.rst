@@ -120,3 +120,102 @@ gave the same markers as this run.
 Routing took 2 hours and 44 minutes and ended with 1,353 markers and no
 antenna violations. The database with its markers went on to fill, the final
 report and GDS, so that sign-off could count them.
+
+Sign-off
+--------
+
+``make -j2 signoff`` signed off the lane again (``SIGNOFF PASS lane: 27
+passed``, setup +27.3 ps at SS and hold +4.0 ps at FF, as in lane-route-3)
+and then ran ``signoff run signoff/cluster.toml`` on the finished top. Every
+cluster group now reports a figure. The renamed trunk lets gatesim, equiv,
+rtl and structure pass, and the extraction annotates every net, so
+parasitics, ir, power, flat timing and the target check run::
+
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   7 of 13 items passed
+    FAIL  slack        32 of 33 items passed
+        fail setup/func/SS: -0.021724 ns (at least 0), u_xbar_request/head_valid[0]$_SDFF_PN0_/QN to u_lane6/bank1_wdata[22]; 11 of 13400 endpoints miss, by 0.08706 ns in all
+    FAIL  clocks       14 of 16 items passed
+    FAIL  lvs          6 of 7 items passed
+        fail shorts: 29 shorts
+    FAIL  routing      3 of 25 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+
+The crossings group failed in that run on 1,255 crossings that
+signoff/cluster.toml did not list. The link FIFOs' Gray pointers, the
+link-open level and the two resets are now listed with their schemes, and
+``signoff run signoff/cluster.toml --only crossings`` on the same netlist
+passes 8 of 8 items.
+
+Hold now passes at every corner and mode, with +1.2 ps at FF on a spare
+flop into a scan input, and shift setup passes with +648 ps at SS. Setup at
+SS misses on the arbitration path. It read +100.3 ps on global routes and
+-21.7 ps on the extracted top, so detailed routing in the crossbar block cost
+about 122 ps where cluster-route-3 lost 30 ps. The worst path ends in a
+grant buffer of fanout 47 and an AO22 and OR3 into u_lane6 at the east end,
+whose wires the router took round the markers. One spare flop's clock pin
+reads 61.2 ps of slew at TT against 60 ps.
+
+The project's own checks gave these figures::
+
+    SCAN SHIFT PASS: vpu_lane, 4 chains, 4078 scan flops shifted 2185 cycles
+    SCAN SHIFT PASS: vpu_cluster, 9 chains, 38575 scan flops shifted 9629 cycles
+    four_state: cluster: passed
+    flat_timing func slow: FAIL (setup WNS -60.4 ps, TNS -807.5 ps, hold 25.3 ps, TNS 0.0 ps)
+    b0 arbitration reserve: ... worst setup slack -21.7 ps ... at least 100 ps at SS: MISS
+    spares: 792 free of 792 spares over 37909 instances (2.09%) ... at least 2%: pass
+    slvt: 1590 of 37901 standard cells (4.2%) ... at most 25%: pass
+
+Flat timing follows the same arbitration paths into the lanes' bank port
+registers and reads the func setup miss 38.7 ps worse, worst at
+``u_lane7/u_bank1/access_wdata[4]``. Most of its misses end in u_lane3 and
+u_lane7, the lanes at the east end of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cluster-route-3
+     - cluster-route-4
+   * - Trunk cells named apart from their nets
+     - no, five groups stopped
+     - yes
+   * - Partly extracted nets
+     - 28
+     - 0
+   * - Hold buffers after the tree
+     - 1,973
+     - 4,793
+   * - Setup at global route, SS
+     - +99.9 ps
+     - +100.3 ps
+   * - Func setup at sign-off, SS
+     - +69.7 ps
+     - -21.7 ps
+   * - Shift setup at sign-off, SS
+     - about -4.28 ns on chain 8's ports
+     - +648 ps
+   * - Hold at sign-off, worst corner
+     - -15.0 ps
+     - +1.2 ps
+   * - Slew pins over 320 ps at SS
+     - 717, worst 886 ps on test_mode
+     - 139, worst 576 ps
+   * - Markers after detailed routing
+     - 1,494
+     - 1,353
+   * - LVS shorts
+     - 33
+     - 29
+
+What failed or was not run
+--------------------------
+
+No ECO has run on the routed cluster, so the setup, slew and clock slew
+misses and the routing markers stand as the router left them. The end
+iteration of 30 was not tried beyond its third pass, so whether more passes
+clear the crossbar block is not known. signoff/pending lists each open item.

@@ -14,10 +14,15 @@ decoder and the DMA engine. The cluster places 24 SRAMs.
 
 The lane is signed off. `signoff run signoff/lane.toml` passed every group
 in both modes at SS, TT and FF on the lane of run `lane-route-3` after its
-routed ECO (RTL frozen at commit cdf327b). The cluster top is globally routed
-with no overflow and meets its 100 ps reserve there (run `cluster-route-3`),
-its detailed route ended with 1,494 markers, and its first full sign-off run
-fails, so the cluster and the design as a whole are not signed off. The cluster's items stand in signoff/pending.
+routed ECO (RTL frozen at commit cdf327b), and passed again when `make
+signoff` rebuilt it from a clean build folder in run `cluster-route-4`. The
+cluster top went through detailed routing, fill, GDS and the whole of
+`signoff run signoff/cluster.toml` in that run, and every group reported a
+figure. It fails sign-off on 1,353 routing markers in the crossbar block,
+which read as 29 LVS shorts, on a func setup miss of 21.7 ps at SS on the
+arbitration path, and on 139 slew pins, so the cluster and the design as a
+whole are not signed off. No ECO has run on the routed cluster yet. The
+cluster's items stand in signoff/pending.
 
 ![Routed lane, coloured by unit](runs/lane_routed.png)
 
@@ -25,24 +30,25 @@ The routed lane above (run `lane-route-3`, one colour per unit, fill and tap
 cells left out) shows the three SRAMs on the north edge, the banks' port
 registers and the queues along the south edge where every port lies, and the
 execute sequencer with its datapath (purple) in the middle.
-runs/cluster_placed.png shows the placed cluster.
+runs/cluster_routed.png shows the routed cluster of run `cluster-route-4` by
+unit, with the crossbar block at the spine centre.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster +99.9 ps setup and +5.0 ps hold at global route, not yet through detailed routing | `lane-route-3`, `cluster-route-3` |
-| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration +100.7 ps at global route (kept, before detailed routing). Stall +290.0 ps on the routed lane | `cluster-route-3`, `lane-route-3` |
+| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster -21.7 ps func setup at SS on 11 endpoints (miss), +648 ps shift setup, +1.2 ps hold at FF, after extraction | `lane-route-3`, `cluster-route-4` |
+| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration -21.7 ps on the extracted top (miss, +100.3 ps at global route). Stall +290.0 ps on the routed lane | `cluster-route-4`, `lane-route-3` |
 | Complex MACs per lane per cycle at least 0.98 | 0.995 (8,192 MACs per lane) | cluster bench, workload |
 | Granted accesses per cycle at least LANES - 1 | 7.964 of 8 | cluster bench, workload |
-| SLVT at most 25% of cells per level | Lane 0.8% routed, cluster 3.7% at global route | `lane-route-3`, `cluster-route-1` |
+| SLVT at most 25% of cells per level | Lane 0.8% routed, cluster 4.2% routed | `lane-route-3`, `cluster-route-4` |
 | Partition utilization 52%, outline 1.5:1 | 52.2% routed, 115.83 x 77.22 um | `lane-route-3` |
-| Channels between partitions at most 10 um | 5.56 um | `cluster-route-3` floorplan |
-| 24 SRAMs placed | 24, three in each of the eight lanes | `cluster-route-1` |
-| Pin sides and order | Every lane port on the spine edge and every cluster port on the west edge, in the plan's group order, and 36 of 36 lane buses in one ascending run | `lane-route-3`, `cluster-route-1` |
-| Spares at least 2% of routed instances | Lane 518 of 23,503 (2.20%) routed, top 784 of 34,155 (2.30%) at global route | `lane-route-3`, `cluster-route-1` |
-| Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster 9 chains, 38,575 scan flops, pass | `lane-route-3`, `cluster-route-3` |
-| Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV). Cluster not run | `lane-route-3` |
+| Channels between partitions at most 10 um | 5.56 um | `cluster-route-4` |
+| 24 SRAMs placed | 24, three in each of the eight lanes | `cluster-route-4` |
+| Pin sides and order | Every lane port on the spine edge and every cluster port on the west edge, in the plan's group order, and 36 of 36 lane buses in one ascending run | `lane-route-3`, `cluster-route-4` |
+| Spares at least 2% of routed instances | Lane 518 of 23,503 (2.20%), top 792 of 37,909 (2.09%), both routed | `lane-route-3`, `cluster-route-4` |
+| Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster 9 chains, 38,575 scan flops, pass | `cluster-route-4` |
+| Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV). Cluster 1.24% (8.7 mV) on VDD | `lane-route-3`, `cluster-route-4` |
 | Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
-| DRC and LVS | Lane clean. Cluster LVS finds 33 shorts from 1,494 routing markers left in the crossbar block (miss) | `lane-route-3`, `cluster-route-3` |
+| DRC and LVS | Lane clean. Cluster LVS finds 29 shorts from 1,353 routing markers left in the crossbar block (miss) | `lane-route-3`, `cluster-route-4` |
 
 The cells of the first synthesis are 21,456 for a lane and 27,833 for the top,
 so eight lanes come to about 199,500 cells against the estimate of 218,000.
