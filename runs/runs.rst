@@ -152,3 +152,13 @@ in um\ :sup:`2`.
      - 1,494 routing markers
      -
      - cluster-route-3
+   * - cluster-route-4
+     - cluster
+     - GDS, ``SIGNOFF FAIL``
+     - -21.7
+     - -87.1
+     - +1.2 at FF
+     - 0 (global route)
+     - 1,353 routing markers
+     -
+     - cluster-route-4
