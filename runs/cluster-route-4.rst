@@ -157,7 +157,34 @@ SS misses on the arbitration path. It read +100.3 ps on global routes and
 -21.7 ps on the extracted top, so detailed routing in the crossbar block cost
 about 122 ps where cluster-route-3 lost 30 ps. The worst path ends in a
 grant buffer of fanout 47 and an AO22 and OR3 into u_lane6 at the east end,
-whose wires the router took round the markers. One spare flop's clock pin
+whose wires the router took round the markers. The worst path at SS, from
+build/signoff/cluster/timing/func/SS/setup.rpt, with its clock paths left
+out::
+
+    Fanout   Cap    Slew    Delay    Time   Description
+                   0.0193  0.0014  0.6089 ^ u_xbar_request/head_valid[0]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_SL)
+     2     1.4834  0.0280  0.0538  0.6627 ^ u_xbar_request/head_valid[0]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_SL)
+    16    36.5310  0.1109  0.0465  0.7092 ^ u_xbar_request/place10297/Y (BUFx4_ASAP7_75t_SL)
+     2     8.3464  0.1099  0.1106  0.8198 v u_xbar_request/_18992_/Y (NOR2x1_ASAP7_75t_SL)
+     6     7.1478  0.0411  0.0624  0.8823 v u_xbar_request/place9176/Y (BUFx2_ASAP7_75t_L)
+     3     2.3199  0.0333  0.0566  0.9388 v u_xbar_request/g_bank[13].u_arbiter/_116_/Y (OR5x1_ASAP7_75t_SL)
+     2     1.6512  0.0119  0.0289  0.9677 v u_xbar_request/g_bank[13].u_arbiter/rebuffer18129/Y (BUFx3_ASAP7_75t_L)
+     1     0.8487  0.0199  0.0480  1.0157 v u_xbar_request/g_bank[13].u_arbiter/_117_/Y (OR3x1_ASAP7_75t_R)
+     3     4.1802  0.0427  0.0429  1.0586 v u_xbar_request/g_bank[13].u_arbiter/_124_/Y (AO21x1_ASAP7_75t_L)
+     2    22.9015  0.1789  0.0932  1.1518 ^ u_xbar_request/g_bank[13].u_arbiter/_169_/Y (INVx2_ASAP7_75t_R)
+     1     8.1534  0.0363  0.0699  1.2218 ^ u_xbar_request/place9028/Y (BUFx5_ASAP7_75t_L)
+    47    40.4350  0.0462  0.0494  1.2711 ^ u_xbar_request/wire17890/Y (BUFx16f_ASAP7_75t_R)
+     1     1.6824  0.0375  0.1131  1.3842 ^ u_xbar_request/_16885_/Y (AO22x1_ASAP7_75t_R)
+     1     9.6262  0.1518  0.0877  1.4719 ^ u_xbar_request/_16889_/Y (OR3x1_ASAP7_75t_R)
+     1     3.8845  0.0328  0.0566  1.5285 ^ place8311/Y (BUFx2_ASAP7_75t_L)
+                   0.0333  0.0022  1.5307 ^ u_lane6/bank1_wdata[22] (vpu_lane)
+                                   1.5090   data required time
+                                  -0.0217   slack (VIOLATED)
+
+The inverter of bank 13's grant drives 22.9 fF at 179 ps of slew, and the
+OR3 before the lane pin drives 9.6 fF at 152 ps. Both are wire load left by
+detours, and both are the kind of repair that an ECO on the routed database
+can make by sizing and buffering. One spare flop's clock pin
 reads 61.2 ps of slew at TT against 60 ps.
 
 The project's own checks gave these figures::

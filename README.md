@@ -50,6 +50,11 @@ unit, with the crossbar block at the spine centre.
 | Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
 | DRC and LVS | Lane clean. Cluster LVS finds 29 shorts from 1,353 routing markers left in the crossbar block (miss) | `lane-route-3`, `cluster-route-4` |
 
+Run `cluster-route-4` rebuilt both levels with `make -j2 signoff` from
+commit 4014bda. Its lane repeated the figures of `lane-route-3`, whose record
+landed in commit 38c48e2, and the cluster's crossings were listed after the
+run, in commit 9986212.
+
 The cells of the first synthesis are 21,456 for a lane and 27,833 for the top,
 so eight lanes come to about 199,500 cells against the estimate of 218,000.
 `LANES` stays at 8, the most the specification accepts; the planned size is
