@@ -156,8 +156,7 @@ flop into a scan input, and shift setup passes with +648 ps at SS. Setup at
 SS misses on the arbitration path. It read +100.3 ps on global routes and
 -21.7 ps on the extracted top, so detailed routing in the crossbar block cost
 about 122 ps where cluster-route-3 lost 30 ps. The worst path ends in a
-grant buffer of fanout 47 and an AO22 and OR3 into u_lane6 at the east end,
-whose wires the router took round the markers. The worst path at SS, from
+grant buffer of fanout 47 and an AO22 and OR3 into u_lane6. The worst path at SS, from
 build/signoff/cluster/timing/func/SS/setup.rpt, with its clock paths left
 out::
 
@@ -182,9 +181,9 @@ out::
                                   -0.0217   slack (VIOLATED)
 
 The inverter of bank 13's grant drives 22.9 fF at 179 ps of slew, and the
-OR3 before the lane pin drives 9.6 fF at 152 ps. Both are wire load left by
-detours, and both are the kind of repair that an ECO on the routed database
-can make by sizing and buffering. One spare flop's clock pin
+OR3 before the lane pin drives 9.6 fF at 152 ps, both into long wires.
+Sizing and buffering them is the repair for an ECO on the routed database,
+which has not run. One spare flop's clock pin
 reads 61.2 ps of slew at TT against 60 ps.
 
 The project's own checks gave these figures::
