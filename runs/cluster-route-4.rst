@@ -156,9 +156,9 @@ flop into a scan input, and shift setup passes with +648 ps at SS. Setup at
 SS misses on the arbitration path. It read +100.3 ps on global routes and
 -21.7 ps on the extracted top, so detailed routing in the crossbar block cost
 about 122 ps where cluster-route-3 lost 30 ps. The worst path ends in a
-grant buffer of fanout 47 and an AO22 and OR3 into u_lane6. The worst path at SS, from
-build/signoff/cluster/timing/func/SS/setup.rpt, with its clock paths left
-out::
+grant buffer of fanout 47 and an AO22 and OR3 into u_lane6. Here it is as
+build/signoff/cluster/timing/func/SS/setup.rpt gives it, with its clock
+paths left out::
 
     Fanout   Cap    Slew    Delay    Time   Description
                    0.0193  0.0014  0.6089 ^ u_xbar_request/head_valid[0]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_SL)
