@@ -124,7 +124,7 @@ report and GDS, so that sign-off could count them.
 Sign-off
 --------
 
-``make -j2 signoff`` signed off the lane again (``SIGNOFF PASS lane: 27
+``make -j2 signoff SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` signed off the lane again (``SIGNOFF PASS lane: 27
 passed``, setup +27.3 ps at SS and hold +4.0 ps at FF, as in lane-route-3)
 and then ran ``signoff run signoff/cluster.toml`` on the finished top. Every
 cluster group now reports a figure. The renamed trunk lets gatesim, equiv,
@@ -144,6 +144,14 @@ parasitics, ir, power, flat timing and the target check run::
     PASS  rtl          6 of 6 items passed
     PASS  ir           2 of 2 items passed
     PASS  mutants      2 of 2 items passed
+    FAIL  drc          3 of 8 items passed
+        fail rule/M4.S.2: 34 of 'Min. horizontal spacing between M4 : 40nm' at (207.43, 105.85) in vpu_cluster, ...
+        note: the deck ran on 216 of the die's 1078 windows; --seed draws others
+    SIGNOFF FAIL cluster (not signed off): 22 passed; failed: crossings, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The drc group ran the deck on 216 of 1,078 windows and found 46 spacing
+misses on M4, M5, V4 and V6 of rules that the kit's own blocks keep. The
+first it prints lie in the crossbar block, near the routing markers. The cluster's figures went to runs/signoff.csv.
 
 The crossings group failed in that run on 1,255 crossings that
 signoff/cluster.toml did not list. The link FIFOs' Gray pointers, the
@@ -186,12 +194,16 @@ Sizing and buffering them is the repair for an ECO on the routed database,
 which has not run. One spare flop's clock pin
 reads 61.2 ps of slew at TT against 60 ps.
 
-The project's own checks gave these figures::
+The project's own checks ran from ``make -k -j3 project-checks``, started by
+hand on the same outputs while the drc group was still running, so that they
+ended within the session. The same targets at the end of ``make signoff`` were
+stopped unfinished. They gave these figures::
 
     SCAN SHIFT PASS: vpu_lane, 4 chains, 4078 scan flops shifted 2185 cycles
     SCAN SHIFT PASS: vpu_cluster, 9 chains, 38575 scan flops shifted 9629 cycles
     four_state: cluster: passed
     flat_timing func slow: FAIL (setup WNS -60.4 ps, TNS -807.5 ps, hold 25.3 ps, TNS 0.0 ps)
+    flat_timing func fast: PASS (setup WNS 368.2 ps, TNS 0.0 ps, hold 0.7 ps, TNS 0.0 ps)
     b0 arbitration reserve: ... worst setup slack -21.7 ps ... at least 100 ps at SS: MISS
     spares: 792 free of 792 spares over 37909 instances (2.09%) ... at least 2%: pass
     slvt: 1590 of 37901 standard cells (4.2%) ... at most 25%: pass

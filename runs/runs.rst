@@ -159,6 +159,6 @@ in um\ :sup:`2`.
      - -87.1
      - +1.2 at FF
      - 0 (global route)
-     - 1,353 routing markers
-     -
+     - 1,353 routing markers, 46 in the drc group
+     - 5,596 (die 104,632)
      - cluster-route-4
