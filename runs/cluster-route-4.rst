@@ -204,6 +204,8 @@ stopped unfinished. They gave these figures::
     four_state: cluster: passed
     flat_timing func slow: FAIL (setup WNS -60.4 ps, TNS -807.5 ps, hold 25.3 ps, TNS 0.0 ps)
     flat_timing func fast: PASS (setup WNS 368.2 ps, TNS 0.0 ps, hold 0.7 ps, TNS 0.0 ps)
+    flat_timing shift typical: PASS (setup WNS 980.9 ps, TNS 0.0 ps, hold 16.1 ps, TNS 0.0 ps)
+    flat_timing: FAIL
     b0 arbitration reserve: ... worst setup slack -21.7 ps ... at least 100 ps at SS: MISS
     spares: 792 free of 792 spares over 37909 instances (2.09%) ... at least 2%: pass
     slvt: 1590 of 37901 standard cells (4.2%) ... at most 25%: pass
@@ -211,7 +213,8 @@ stopped unfinished. They gave these figures::
 Flat timing follows the same arbitration paths into the lanes' bank port
 registers and reads the func setup miss 38.7 ps worse, worst at
 ``u_lane7/u_bank1/access_wdata[4]``. Most of its misses end in u_lane3 and
-u_lane7, the lanes at the east end of the spine.
+u_lane7, the lanes at the east end of the spine. The other five modes and
+corners pass flat, func at FF with only 0.7 ps of hold.
 
 .. list-table::
    :header-rows: 1
