@@ -124,9 +124,9 @@ report and GDS, so that sign-off could count them.
 Sign-off
 --------
 
-``make -j2 signoff SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` signed off the lane again (``SIGNOFF PASS lane: 27
-passed``, setup +27.3 ps at SS and hold +4.0 ps at FF, as in lane-route-3)
-and then ran ``signoff run signoff/cluster.toml`` on the finished top. Every
+``make -j2 signoff SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` signed off the
+lane again (``SIGNOFF PASS lane: 27 passed``, setup +27.3 ps at SS and hold
++4.0 ps at FF, as in lane-route-3) and then ran ``signoff run signoff/cluster.toml`` on the finished top. Every
 cluster group now reports a figure. The renamed trunk lets gatesim, equiv,
 rtl and structure pass, and the extraction annotates every net, so
 parasitics, ir, power, flat timing and the target check run::
