@@ -85,11 +85,6 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/spares.tcl
 # within them as tightly, and setup on global routes fell by 6 ps.
 export CLUSTER_REGION_DENSITY = 0.45
 export CLUSTER_SELECT_DENSITY = 0.45
-# The bands stand 2.16 um (eight rows) back from the rows' edge, behind a
-# placement blockage in front of each lane's pins, so that the lanes' M5
-# pins reach their drivers and loads through free rows.
-export CLUSTER_PIN_CHANNEL = 2.16
-export CLUSTER_ROWS_HALO = $(MACRO_ROWS_HALO_Y)
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -145,10 +140,10 @@ export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/post_global_route.tcl
 
 # Bound both routers, so that a congested run ends with its reports instead
 # of running on. Global route stops after ten rounds of congestion repair and
-# leaves any overflow to detailed routing, which stops after 20 passes. The
+# leaves any overflow to detailed routing, which stops after ten passes. The
 # sign-off DRC then counts what is left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # Final report
 # The spares must stay at 2% or more of the routed instances.

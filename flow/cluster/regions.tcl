@@ -62,30 +62,29 @@ proc cell_area { block insts } {
   return $area
 }
 
-# Make an inclusive region of one or more boxes and put the cells in it
+# Make an inclusive region and put the cells in it
 # Other cells may still use the region, so buffers of the long spine nets can
 # stand where they are needed.
-proc make_region { block name insts boxes } {
+proc make_region { block name insts x_west x_east y_south y_north } {
   if { [llength $insts] == 0 } {
     utl::error FLW 961 "no cells found for region $name"
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  set dbu [$block getDbUnitsPerMicron]
-  set extents {}
-  foreach box $boxes {
-    lassign $box x_west y_south x_east y_north
-    odb::dbBox_create $region $x_west $y_south $x_east $y_north
-    lappend extents [format "x %.1f to %.1f, y %.1f to %.1f" [expr {double($x_west) / $dbu}] \
-      [expr {double($x_east) / $dbu}] [expr {double($y_south) / $dbu}] [expr {double($y_north) / $dbu}]]
-  }
+  odb::dbBox_create $region $x_west $y_south $x_east $y_north
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
     $group addInst $inst
   }
-  puts [format "Regions: %s holds %d cells of %.0f um2 in %s" $name \
-    [llength $insts] [cell_area $block $insts] [join $extents "; "]]
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "Regions: %s holds %d cells of %.0f um2 from x %.1f to %.1f um" $name \
+    [llength $insts] [cell_area $block $insts] [expr {double($x_west) / $dbu}] [expr {double($x_east) / $dbu}]]
 }
+
+# Size each region from its cells
+# The width gives the cells the region density over the spine's rows, and
+# leaves the rest for repair and spare cells.
+set density $::env(CLUSTER_REGION_DENSITY)
 
 # Tell the crossbar's cells from the arbiters'
 proc in_crossbar { inst } {
@@ -210,117 +209,49 @@ foreach inst $cone_cells {
   dict set in_cone [$inst getName] 1
 }
 
-# Put each lane's selects in a band along its port edge
-# The band spans the lane's bank and rsp pins and is as deep as the select
-# density needs. It stands a pin channel back from the rows' edge, which a
-# placement blockage keeps free after global placement (release_regions.tcl).
-# In cluster-route-5 the bands reached the rows' edge, and 136 of its
-# 322 routing markers were M3 shorts within 10 um of the south lanes' pins,
-# where 180 nets a lane drop from their M5 pins into the select cells.
-set select_density $::env(CLUSTER_SELECT_DENSITY)
-set channel [expr {round($::env(CLUSTER_PIN_CHANNEL) * $dbu)}]
-set band_limits {}
-dict for {name entry} $lane_cones {
-  lassign $entry inst cone x_west x_east
-  set depth [expr {round([cell_area $block $cone] / (double($x_east - $x_west) / $dbu) / $select_density * $dbu)}]
-  if { [[$inst getBBox] yMin] > $core_middle } {
-    set band_north [expr {$spine_north - $channel}]
-    set band_south [expr {$band_north - $depth}]
-    lappend band_limits [list $x_west $x_east north $band_south]
-  } else {
-    set band_south [expr {$spine_south + $channel}]
-    set band_north [expr {$band_south + $depth}]
-    lappend band_limits [list $x_west $x_east south $band_north]
-  }
-  make_region $block select_$name $cone [list [list $x_west $band_south $x_east $band_north]]
-}
-
-# Find the rows left free between the bands over a span of x
-# A region that reaches into a band's span keeps to the rows between the
-# bands there, one channel clear of them.
-proc between_bands { band_limits x_west x_east y_south y_north channel } {
-  foreach limit $band_limits {
-    lassign $limit band_west band_east side edge
-    if { $band_east <= $x_west || $band_west >= $x_east } {
-      continue
-    }
-    if { $side eq "north" } {
-      set y_north [expr {min($y_north, $edge - $channel)}]
-    } else {
-      set y_south [expr {max($y_south, $edge + $channel)}]
-    }
-  }
-  return [list $y_south $y_north]
-}
-
-# Find the pin spans of the lane columns
-set span_west {}
-set span_east {}
-dict for {name entry} $lane_cones {
-  lassign $entry inst cone x_west x_east
-  lappend span_west $x_west
-  lappend span_east $x_east
-}
-set core_centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set gap_west [$core xMin]
-set gap_east [$core xMax]
-foreach x_west $span_west x_east $span_east {
-  if { $x_east <= $core_centre } {
-    set gap_west [expr {max($gap_west, $x_east)}]
-  }
-  if { $x_west >= $core_centre } {
-    set gap_east [expr {min($gap_east, $x_west)}]
-  }
-}
-
 # Keep the queues, the arbiters and the lockstep controller at the centre
-# The arbitration path then starts and turns at the spine's middle. The
-# region fills the gap between the two middle lane columns' pin spans, and
-# what does not fit there reaches into both columns between their bands. In
-# cluster-route-5 the centre clipped the bands of u_lane2 and u_lane6 to 42
-# of their 58 um of pins.
-# Size the centre and west regions for the region density, which leaves the
-# rest of their rows to repair and spare cells.
-set density $::env(CLUSTER_REGION_DENSITY)
+# The arbitration path then starts and turns at the spine's middle.
 set centre_cells {}
 foreach inst [cells_under $block {u_xbar_request/* u_xbar_response/* u_lockstep/*}] {
   if { ![dict exists $in_cone [$inst getName]] } {
     lappend centre_cells $inst
   }
 }
-set centre_area [expr {[cell_area $block $centre_cells] / $density * $dbu * $dbu}]
-set spine_span [expr {$spine_north - $spine_south}]
-if { $centre_area <= double($gap_east - $gap_west) * $spine_span } {
-  set width [expr {round($centre_area / $spine_span)}]
-  set centre_west [expr {($gap_west + $gap_east - $width) / 2}]
-  set centre_boxes [list [list $centre_west $spine_south [expr {$centre_west + $width}] $spine_north]]
-} else {
-  set rest [expr {$centre_area - double($gap_east - $gap_west) * $spine_span}]
-  lassign [between_bands $band_limits [expr {$gap_west - 1}] [expr {$gap_east + 1}] $spine_south $spine_north $channel] notch_south notch_north
-  set reach [expr {round($rest / 2 / ($notch_north - $notch_south))}]
-  set centre_boxes [list \
-    [list $gap_west $spine_south $gap_east $spine_north] \
-    [list [expr {$gap_west - $reach}] $notch_south $gap_west $notch_north] \
-    [list $gap_east $notch_south [expr {$gap_east + $reach}] $notch_north]]
-}
-make_region $block spine_centre $centre_cells $centre_boxes
+set centre_width [expr {round([cell_area $block $centre_cells] / $spine_height / $density * $dbu)}]
+set centre_west [expr {([$core xMin] + [$core xMax] - $centre_width) / 2}]
+set centre_east [expr {$centre_west + $centre_width}]
+make_region $block spine_centre $centre_cells $centre_west $centre_east $spine_south $spine_north
 
 # Place the link, decoder, DMA, reset and status logic at the west end
-# The DMA's response select joins them. The region takes the rows west of the
-# first lane column's pins, and reaches east between its bands.
+# The DMA's response select joins them.
 set west_cells [concat [cells_under $block {u_link/* u_decoder/* u_dma/* u_reset/* u_status/*}] $dma_cone]
-set west_area [expr {[cell_area $block $west_cells] / $density * $dbu * $dbu}]
-set west_limit [tcl::mathfunc::min {*}$span_west]
-if { $west_area <= double($west_limit - [$core xMin]) * $spine_span } {
-  set width [expr {round($west_area / $spine_span)}]
-  set west_boxes [list [list [$core xMin] $spine_south [expr {[$core xMin] + $width}] $spine_north]]
-} else {
-  set rest [expr {$west_area - double($west_limit - [$core xMin]) * $spine_span}]
-  lassign [between_bands $band_limits $west_limit [expr {$west_limit + 1}] $spine_south $spine_north $channel] notch_south notch_north
-  set reach [expr {round($rest / ($notch_north - $notch_south))}]
-  set west_boxes [list \
-    [list [$core xMin] $spine_south $west_limit $spine_north] \
-    [list $west_limit $notch_south [expr {$west_limit + $reach}] $notch_north]]
-}
-make_region $block spine_west $west_cells $west_boxes
+set west_width [expr {round([cell_area $block $west_cells] / $spine_height / $density * $dbu)}]
+set west_east [expr {[$core xMin] + $west_width}]
+make_region $block spine_west $west_cells [$core xMin] $west_east $spine_south $spine_north
 puts "Regions: the DMA's response select has [llength $dma_cone] cells"
+
+# Put each lane's selects in a band along its port edge
+# The band spans the lane's bank and rsp pins, stops at the centre and west
+# regions, and is as deep as the select density needs, so that the queue
+# heads' data and the bank read data run along the spine's middle past it.
+# The selects are wide AND-OR trees, and their bands hold the most crowded
+# tiles of the global routes (trial xbar1).
+set select_density $::env(CLUSTER_SELECT_DENSITY)
+dict for {name entry} $lane_cones {
+  lassign $entry inst cone x_west x_east
+  if { $x_east > $centre_west && $x_west < $centre_east } {
+    if { ($x_west + $x_east) / 2 < ($centre_west + $centre_east) / 2 } {
+      set x_east $centre_west
+    } else {
+      set x_west $centre_east
+    }
+  }
+  set x_west [expr {max($x_west, $west_east)}]
+  set depth [expr {round([cell_area $block $cone] / (double($x_east - $x_west) / $dbu) / $select_density * $dbu)}]
+  if { [[$inst getBBox] yMin] > $core_middle } {
+    make_region $block select_$name $cone $x_west $x_east [expr {$spine_north - $depth}] $spine_north
+  } else {
+    make_region $block select_$name $cone $x_west $x_east $spine_south [expr {$spine_south + $depth}]
+  }
+  puts [format "Regions: select_%s is %.1f um deep" $name [expr {double($depth) / $dbu}]]
+}
