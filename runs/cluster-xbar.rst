@@ -211,6 +211,61 @@ is one short wire between flops on different branches of the tree. Setup
 started the global route repair at +73.2 ps and met the reserve in the
 second round. xbar4 was not routed.
 
+Full-width bands and pin channels (xbar5)
+-----------------------------------------
+
+Trial xbar5 ran commit cafb477 from xbar2's floorplan. Each lane's band
+took the full 58 um of its bank and rsp pins, so the centre region no longer
+clipped u_lane2 and u_lane6. The centre instead filled the 63.8 um between
+the middle lane columns' pins and reached 9 um into both columns between
+their bands, and the west region reached into the first column the same
+way. The bands stood 2.16 um back from the rows' edge, and placement
+blockages kept that channel and the row halo free in front of every lane's
+signal pins::
+
+    Regions: spine_centre holds 12254 cells of 1984 um2 in x 199.5 to 263.3, y 79.4 to 137.4;
+      x 190.4 to 199.5, y 89.0 to 127.7; x 263.3 to 272.4, y 89.0 to 127.7
+    Regions: 8 pin channels of 2.16 um past the rows' edge, in 44 blockages
+
+Two flow faults came first. Global placement diverged (GPL-0305) with the
+blockages and the regions together, because it counted all eight blockages
+into every region's fixed area (1,877 um2 against a band of 309 um2). The
+blockages were then added after global placement, and check_placement
+failed on the 162 tap cells inside them, so they were split at the tap
+columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - xbar2 (cluster-route-5)
+     - xbar5
+   * - Setup at SS after placement (ps)
+     - +108.5
+     - +100.9
+   * - Hold buffers at the tree
+     - 4,717
+     - 3,548 (210 functional, 3,338 scan)
+   * - Global route demand
+     - 32.8%, no overflow
+     - 32.9%, one M5 overflow
+
+The hold buffer count confirms trial xbar4's repair by path kind on a new
+placement. The global route left one overflow, and the congestion report
+puts its worst tiles at the centre's west notch::
+
+    violation type: Horizontal congestion
+        srcs: net:bank_rdata\[78\] net:bank_rdata\[85\] ... net:clock_branch_w_e ...
+        bbox = (191.5200, 107.7300) - (192.0900, 108.3000) on Layer -
+
+The incremental route after repair_design then stopped with GRT-0116, and
+the trial ended there, unrouted. The notch narrows the path of the
+centre's horizontal traffic towards the west end between the bands of
+u_lane1 and u_lane5, which carry the read data of the same lanes. The flow
+went back to xbar2's arrangement (commit f510f4a). The pin channels alone,
+with the centre unchanged, were not tried. No congestion map was drawn for
+xbar5, because its global route wrote no database.
+
 What was not checked
 --------------------
 

@@ -202,3 +202,13 @@ in um\ :sup:`2`.
      - 322 routing markers, 4 LVS shorts
      - 5,531 (die 104,632)
      - cluster-route-5
+   * - cluster-xbar-5
+     - cluster
+     - global route, stopped by GRT-0116
+     - +100.9 after placement
+     -
+     - 3,548 hold buffers at the tree
+     - 1 (global route)
+     -
+     -
+     - cluster-xbar
