@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 4
   lane-place lane-check cluster-place early-lane early-cluster \
   model cases lane-final lane-views cluster-final signoff lane-signoff-status signoff-lane \
   signoff-cluster project-checks four-state scan-lane scan-cluster test-scan targets-lane targets-cluster \
-  flat-timing test-scripts pictures clean
+  flat-timing test-scripts pictures handoff handoff-cluster handoff-lane clean
 
 # Run what CI runs
 check: test-model test-unit test-unit-b0 function-lane function-cluster lane-check test-scan test-scripts \
@@ -206,6 +206,59 @@ pictures:
 	  openroad -no_splash -no_init -threads 2 -exit scripts/dump_placement.tcl
 	$(PYTHON_EXE) scripts/congestion_map.py $(BUILD)/pictures/$(PICTURE_NAME)_grt.boxes $(PICTURE_RESULTS)/route.guide \
 	  --routing runs/$(PICTURE_NAME)_routing.png --density runs/$(PICTURE_NAME)_density.png --region $(PICTURE_REGION)
+
+# Write the hand-off views of both levels
+# Each corner's timing model is written in a session of its own. The SPEF
+# files are sign-off's extractions, and the lane's timing models are the
+# views that the cluster was built with. HANDOFF_REVISION names the folder.
+HANDOFF_REVISION ?= a0
+HANDOFF = $(BUILD)/handoff/$(HANDOFF_REVISION)
+HANDOFF_CORNERS = slow typical fast
+CLUSTER_VARS = $(BUILD)/cluster/objects/asap7/cluster/base/vars.sh
+LANE_VARS = $(BUILD)/lane/objects/asap7/lane/base/vars.sh
+LANE_VIEWS = $(BUILD)/lane/views
+SIGNOFF_OUT = $(BUILD)/signoff
+HANDOFF_VIEWS = flow/handoff/write_views.tcl
+
+handoff: handoff-cluster handoff-lane
+
+handoff-cluster:
+	@mkdir -p $(HANDOFF)/cluster
+	for corner in $(HANDOFF_CORNERS); do \
+	  bash -c ". $(CLUSTER_VARS) && HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_MODELS=1 \
+	    HANDOFF_DIR=$(HANDOFF)/cluster HANDOFF_DESIGN=vpu_cluster HANDOFF_DB=$(CLUSTER_RESULTS)/6_final.odb \
+	    HANDOFF_SPEF=$(CLUSTER_RESULTS)/6_final.spef HANDOFF_SDC=flow/constraints/cluster_func.sdc \
+	    HANDOFF_BLOCK_VIEWS=$(LANE_VIEWS) openroad -no_splash -no_init -threads 1 -exit $(HANDOFF_VIEWS)" || exit 1; \
+	done
+	for mode in func shift; do \
+	  bash -c ". $(CLUSTER_VARS) && HANDOFF_CORNER=slow HANDOFF_MODE=$$mode HANDOFF_MODELS=0 \
+	    HANDOFF_DIR=$(HANDOFF)/cluster HANDOFF_DESIGN=vpu_cluster HANDOFF_DB=$(CLUSTER_RESULTS)/6_final.odb \
+	    HANDOFF_SPEF=$(CLUSTER_RESULTS)/6_final.spef HANDOFF_SDC=flow/constraints/cluster_$$mode.sdc \
+	    HANDOFF_BLOCK_VIEWS=$(LANE_VIEWS) openroad -no_splash -no_init -threads 1 -exit $(HANDOFF_VIEWS)" || exit 1; \
+	done
+	HANDOFF_DB=$(CLUSTER_RESULTS)/6_final.odb HANDOFF_SPARES=$(HANDOFF)/cluster/spares.csv \
+	  openroad -no_splash -no_init -threads 1 -exit flow/handoff/spares.tcl
+	cp $(CLUSTER_RESULTS)/6_final.gds $(HANDOFF)/cluster/vpu_cluster.gds
+	cp $(CLUSTER_RESULTS)/6_final.v $(HANDOFF)/cluster/vpu_cluster.v
+	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/cluster/parasitics/$$corner.spef $(HANDOFF)/cluster/vpu_cluster_$$corner.spef || exit 1; done
+	cp $(subst /results/,/reports/,$(CLUSTER_RESULTS))/scan_chains.rpt $(HANDOFF)/cluster/scan_chains.rpt
+	python3 scripts/handoff_summary.py $(SIGNOFF_OUT)/cluster/report.json $(HANDOFF)/cluster/power.md
+
+handoff-lane:
+	@mkdir -p $(HANDOFF)/lane
+	for mode in func shift; do \
+	  bash -c ". $(LANE_VARS) && HANDOFF_CORNER=slow HANDOFF_MODE=$$mode HANDOFF_MODELS=0 \
+	    HANDOFF_DIR=$(HANDOFF)/lane HANDOFF_DESIGN=vpu_lane HANDOFF_DB=$(LANE_FINAL_DB) \
+	    HANDOFF_SPEF=$(basename $(LANE_FINAL_DB)).spef HANDOFF_SDC=flow/constraints/lane_$$mode.sdc \
+	    HANDOFF_BLOCK_VIEWS=/nonexistent openroad -no_splash -no_init -threads 1 -exit $(HANDOFF_VIEWS)" || exit 1; \
+	done
+	cp $(LANE_VIEWS)/vpu_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/vpu_lane_$(corner).lib) $(HANDOFF)/lane/
+	HANDOFF_DB=$(LANE_FINAL_DB) HANDOFF_SPARES=$(HANDOFF)/lane/spares.csv \
+	  openroad -no_splash -no_init -threads 1 -exit flow/handoff/spares.tcl
+	cp $(basename $(LANE_FINAL_DB)).gds $(HANDOFF)/lane/vpu_lane.gds
+	cp $(basename $(LANE_FINAL_DB)).v $(HANDOFF)/lane/vpu_lane.v
+	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/lane/parasitics/$$corner.spef $(HANDOFF)/lane/vpu_lane_$$corner.spef || exit 1; done
+	python3 scripts/handoff_summary.py $(SIGNOFF_OUT)/lane/report.json $(HANDOFF)/lane/power.md
 
 # Check the crossbar protocol models (outside CI)
 model:

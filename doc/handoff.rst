@@ -1,0 +1,157 @@
+Hand-off note
+=============
+
+This note goes with the views of ``vpu_cluster`` and ``vpu_lane`` that an SoC
+integrator takes. The cluster is a hard macro of 482.598 by 216.81 um that
+holds eight placed copies of the lane, with its ports on the west edge, its
+own grid up to M7 and its supply pins on M7. The Integration notes give the
+clocks, resets, link and status ports in the order you need them when you
+place the cluster, and this note adds the views, the budgets behind them and
+what is still open.
+
+Status
+------
+
+No cluster database is signed off yet. The lane is signed off at A0 (run
+lane-route-3). The newest routed cluster, run cluster-route-5, passes setup
+and hold in every mode and corner and fails sign-off on routing markers, four
+LVS shorts, one slew pin and one spare clock pin. Every figure below names
+the run it comes from, and you must take the views again from the database
+that sign-off passes. B0 has no layout yet, so only A0's views exist.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into
+``build/handoff/HANDOFF_REVISION``, one folder a level. It takes the
+cluster's final database from ``CLUSTER_RESULTS``, the lane's from the lane's
+routed ECO stage, and the SPEF files and figures from the sign-off runs in
+``build/signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What it holds
+   * - ``NAME.gds``, ``NAME.lef``
+     - The layout and its abstract, with the pins on M5 (lane) or M4 and M5
+       (cluster) and the supplies on M6 (lane) or M7 (cluster)
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - Timing models at SS, TT and FF, each written in a session of its own
+   * - ``NAME.v``
+     - The final netlist
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - Sign-off's extraction at each corner
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - The sign-off constraints of each mode, written out with every budget
+       as a number
+   * - ``spares.csv``
+     - Every spare cell with its master, place and state (free or used)
+   * - ``scan_chains.rpt`` (cluster)
+     - Each chain's ports, length, inversion and last flop
+   * - ``power.md``
+     - Power, IR drop and the clocks' mean insertion from the sign-off report
+
+The cluster's timing models carry the insertion delay of its own tree and of
+the lanes' trees in every arc, from ``clk`` and ``link_clk`` at the ports, with
+no source latency and no driving cell. Give the models your own drivers and
+your own clock arrival at the cluster's pins. The lane's models are the views
+that the cluster was built with. Their input checks are tables over the clock
+and data transitions, timed with the 5% derates, so that they bound flat
+timing. The cluster's own input checks are the scalar checks that
+``write_timing_model`` gives.
+
+The constraints are written by ``write_sdc`` from the design's own netlist,
+so each port budget stands as a delay against one register's clock pin
+(``-reference_pin``), the register whose arrival lies closest to the mean
+arrival of its clock. They source no file.
+
+Interface budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the cluster
+   * - Link inputs and outputs
+     - ``link_clk``
+     - 0.89 ns of 2.222 ns
+   * - Status outputs
+     - ``clk``
+     - 0.61 ns of 1.111 ns
+   * - Scan inputs and outputs
+     - ``clk``, ``link_clk`` for the last chain
+     - 0.222 ns
+   * - ``rst_n``, ``link_rst_n``
+     - none
+     - assertion reaches every synchronizer within 1.111 ns
+
+The budgets assume that the fabric router abuts the west edge, so that the
+link's wires outside the cluster are a few microns long, and that your router
+brings the status and scan ports to their loads within the rest of the cycle.
+Each budget counts from the clock's mean arrival at the cluster's registers,
+so you balance your tree to that arrival and not to the pin.
+
+Clock insertion
+---------------
+
+The SoC carries four clusters, and you balance them by the mean insertion
+from each clock pin to the cluster's registers. cluster-route-5's sign-off
+read these figures, with the lanes' registers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ns)
+     - TT (ns)
+     - FF (ns)
+   * - ``clk``
+     - 0.500
+     - 0.383
+     - 0.315
+   * - ``link_clk``
+     - 0.182
+     - 0.131
+     - 0.102
+
+The spread around those means was 49 ps of skew at SS in the same run.
+
+Reset and kernel limits
+-----------------------
+
+Hold ``rst_n`` and ``link_rst_n`` low for at least 17.8 ns with both clocks
+running, as the Integration notes say in section Resets. Release
+``link_rst_n`` together with the fabric router, since it resets both sides of
+the link. ``rst_n`` may be asserted alone at any time.
+
+Software must keep to the one kernel limit that holds for both revisions: a
+kernel is valid when it completes with a load queue of 8 entries and a store
+queue of 7 (the specification, section Revision B0). Kernels that keep to it
+run unchanged on A0 and B0.
+
+Building and signing off
+------------------------
+
+You build and sign off A0 with ``make signoff`` from an empty build folder.
+It builds the lane, writes its views, builds the cluster, runs ``signoff``
+on both levels and then the project's own checks. ``make handoff`` then
+writes the views. B0 is a metal-only change on A0's signed-off layout, made
+by scripted ECO stages whose patches stand in ``eco/b0``. Its layout stages
+and its sign-off are not in the build yet.
+
+What is open
+------------
+
+- The cluster is not signed off. Routing markers and LVS shorts from the
+  crossbar's select bands remain in cluster-route-5, as does one slew pin
+  and one spare clock pin. The B0 arbitration reserve is 71.3 ps against
+  100.
+- B0 has no layout, so no B0 views exist and the spare list after B0 is
+  not known. After A0 the cluster has 872 free spares among 39,543
+  instances (2.21%) in cluster-route-5.
+- The cluster's timing models keep scalar input checks, without the
+  derated tables that the lane's views have.
+- The constraints are written at the slow corner only.
