@@ -25,8 +25,12 @@ spine centre. Detailed routing then left 322 markers instead of 1,353, and
 every mode and corner, with +71.3 ps at SS and +7.8 ps at FF. The run still
 fails on those markers, read as 4 LVS shorts, and on one slew pin and one
 spare clock pin. Its B0 reserve is 28.7 ps short of 100 ps. The cluster's
-routed ECO stage does not yet run through detailed routing. The open items
-stand in signoff/pending.
+routed ECO stage does not yet run through detailed routing. A next
+arrangement, which gave every band the full width of its lane's pins and kept
+a pin channel in front of the lanes (trial `cluster-xbar-5`), cut the hold
+buffers at the tree to 3,548 but overflowed global routing at the centre, so
+the flow keeps the arrangement of `cluster-route-5` (runs/cluster-xbar.rst).
+The open items stand in signoff/pending.
 
 The B0 revision is specified and its RTL and bench changes stand as patches
 in eco/b0 on a copy of the frozen sources. Its benches pass, and its two new
@@ -94,6 +98,7 @@ the project's sign-off.
 | `make check` | The test command that CI runs: model tests, unit benches at A0 and at B0, both benches with mutants through `signoff` at A0, the lane flow through placement with its floorplan and constraint checks, the tests of the scan simulation and of the target and flat timing checks, and `signoff --early` on each level |
 | `make signoff` | Builds the lane and the cluster to GDS, writes the lane's views for the cluster, runs `signoff run` on the lane and then on the cluster (modes `func` and `shift` at SS, TT and FF), then the project's own checks below. With `make -j2 signoff` the lane's sign-off runs beside the cluster's build, and `SIGNOFF_RECORD=--record` writes both levels' figures to runs/signoff.csv. A clean run takes about seven hours |
 | `make lane-final`, `make cluster-final` | Each level's flow to GDS, the lane ending with its routed ECO stage. Each lane stage runs again only when its inputs' content changes. The cluster's ECO stage, `make -C flow/cluster eco`, is not part of the flow yet, because its detailed route stops with DRT-1231 |
+| `make handoff` | Writes the hand-off views of both levels into build/handoff/a0 (doc/handoff.rst): GDS, LEF, Liberty at SS, TT and FF, the final netlist, sign-off's SPEF per corner, each mode's constraints with numeric budgets, the spare list, the scan chains and a power, IR and clock insertion summary. It takes the final databases and the sign-off runs of build/ |
 | `make pictures` | Draws a level's layout picture and its maps of routing demand and cell density on global routes into runs/ (`PICTURE_RESULTS`, `PICTURE_NAME`). The pictures in runs/ come from it |
 | `make project-checks` | The four-state reset simulation, the scan shift simulation through every chain of both levels, the target checks of both levels and the flat timing, which `signoff` does not measure |
 | `make b0-source` | Copies rtl/, tb/ and tests/unit/ to build/b0/ and applies the B0 patches of eco/b0 there (eco/b0/README.md) |
@@ -122,5 +127,5 @@ run. They are:
 | formal/ | The Murphi models |
 | flow/ | Constraints by mode, flow settings and hooks for each level |
 | signoff/ | Sign-off configurations, the locked limits and pending items |
-| doc/ | Specification, interface, design review, protocol models, integration notes |
+| doc/ | Specification, interface, design review, protocol models, integration notes, hand-off note |
 | runs/ | The run table, run records and layout pictures |
