@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 4
   lane-place lane-check cluster-place early-lane early-cluster \
   model cases lane-final lane-views cluster-final signoff lane-signoff-status signoff-lane \
   signoff-cluster project-checks four-state scan-lane scan-cluster test-scan targets-lane targets-cluster \
-  flat-timing test-scripts pictures handoff handoff-cluster handoff-lane clean
+  flat-timing test-scripts pictures signoff-lane-b0 handoff handoff-cluster handoff-lane clean
 
 # Run what CI runs
 check: test-model test-unit test-unit-b0 function-lane function-cluster lane-check test-scan test-scripts \
@@ -85,6 +85,13 @@ function-cluster-b0-on-a0: b0-on-a0-source
 	  --out $(BUILD)/signoff/cluster_b0_on_a0-bench; test $$? -le 1
 	python3 scripts/expect_failures.py $(BUILD)/signoff/cluster_b0_on_a0-bench/report.json \
 	  bench:run/test=dma_wait,link_locked=1,seed=4
+
+# Build the B0 lane as a metal-only ECO on the routed A0 lane and sign it off
+include flow/lane_b0/lane_b0.mk
+
+signoff-lane-b0: lane-b0-views
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/lane_b0.toml -j $(LANE_SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/lane_b0.log; exit $${PIPESTATUS[0]}
 
 # Run every B0 function check, and the new B0 runs on A0
 signoff-b0-function: function-lane-b0 function-cluster-b0 function-lane-b0-on-a0 function-cluster-b0-on-a0
@@ -269,4 +276,4 @@ cases:
 	python3 model/generate_cases.py
 
 clean:
-	rm -rf $(BUILD)/lane $(BUILD)/cluster $(BUILD)/signoff $(BUILD)/b0 $(BUILD)/b0-on-a0
+	rm -rf $(BUILD)/lane $(BUILD)/cluster $(BUILD)/signoff $(BUILD)/b0 $(BUILD)/b0-on-a0 $(BUILD)/lane_b0

@@ -212,3 +212,13 @@ in um\ :sup:`2`.
      -
      -
      - cluster-xbar
+   * - lane-b0-eco-1
+     - lane B0
+     - GDS, ``SIGNOFF FAIL`` on frozen M1 and record
+     - +27.3
+     - 0
+     - +4.0 at FF
+     - 0
+     - 8 nets rerouted, 0 cells added, moved or resized
+     -
+     - lane-b0-eco-1

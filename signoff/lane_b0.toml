@@ -1,10 +1,42 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane_b0.json"
 
-# Only the function groups can run yet. The design reads build/b0, where make
-# b0-source applies the patches of eco/b0 to a copy of the frozen sources. The
-# B0 lane is a metal-only change on the routed A0 lane, and its database,
-# modes, layout tables and [frozen] table join here once that change is built.
+# The B0 lane is a metal-only ECO on the routed A0 lane, built by
+# flow/lane_b0/lane_b0.mk. Its folders are the ECO variant's results, the B0
+# synthesis, and the A0 lane that [frozen] starts from. A trial run elsewhere
+# is judged with -D lane_b0_results=FOLDER -D lane_b0_synth=FOLDER.
+[vars]
+lane_b0_results = "build/lane_b0/results/asap7/lane/b0"
+lane_b0_synth = "build/lane_b0/results/asap7/lane/synth"
+lane_a0_results = "build/lane/results/asap7/lane/eco"
+
+[files]
+synth = "$lane_b0_synth/1_2_yosys.v"
+odb = "$lane_b0_results/6_final.odb"
+gds = "$lane_b0_results/6_final.gds"
+
+# Only metal and via layers may change from A0
+[frozen]
+start = "$lane_a0_results/6_final.odb"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
+layers = ["M1"]
+reason = "B0 is a metal-only respin: the A0 cells, places and fill stay, and only spare cells gain connections"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lane_shift.sdc"]
+
+# Lane ports keep 30% of the period inside the lane
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.777]
+output_ns = [0.0, 0.777]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -13,3 +45,25 @@ model = ["build/b0/tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["build/b0/tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Record the size of the ECO
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
