@@ -100,13 +100,14 @@ final: synth $(LANE_GDS)
 # Repair the last misses of each class on the routed top, as a variant of
 # its own, then write its final report and GDS and trace its scan chains.
 # The variant's final database is the cluster that sign-off takes. Detailed
-# routing stops after CLUSTER_ECO_ROUTE_ITERATIONS passes, because every
-# pass also works on the crossbar block's markers from the base.
+# routing stops after pass CLUSTER_ECO_ROUTE_ITERATIONS, counted from 0,
+# because every pass after the first also works on the base's markers, and
+# from the eighth pass on they fall by only a few a pass.
 CLUSTER_ECO_OBJECTS = $(CLUSTER_WORK)/objects/asap7/cluster/eco
 CLUSTER_ECO_LOGS = $(CLUSTER_WORK)/logs/asap7/cluster/eco
 CLUSTER_ECO_RESULTS = $(CLUSTER_WORK)/results/asap7/cluster/eco
 CLUSTER_ECO_REPORTS = $(CLUSTER_WORK)/reports/asap7/cluster/eco
-CLUSTER_ECO_ROUTE_ITERATIONS ?= 3
+CLUSTER_ECO_ROUTE_ITERATIONS ?= 10
 
 eco: final
 	$(MAKE) eco-run

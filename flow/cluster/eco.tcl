@@ -365,13 +365,12 @@ proc count_markers { report } {
 }
 
 # Route the changed nets
-# With wires on every other net, the router's first three passes route only
-# the nets without wires and leave the rest in place. DETAILED_ROUTE_END_ITERATION
-# bounds the passes: passes from the fourth on repair markers anywhere,
-# also the crossbar block's 1,350 from the base. A cell beside a new one can
-# lose its pins' access points, and the router then stops with DRT-1231 on
-# an untouched net. That net loses its wires too, and routing starts again,
-# at most three times.
+# The first pass routes only the nets without wires, among the kept wires of
+# every other net. The passes after it rip up wires around every marker,
+# also around the base's own, and DETAILED_ROUTE_END_ITERATION bounds them.
+# A cell beside a new one can lose its pins' access points, and the router
+# then stops with DRT-1231 on an untouched net. That net loses its wires too,
+# and routing starts again, at most three times.
 set base_markers [count_markers $::env(REPORTS_DIR)/$base/5_route_drc.rpt]
 puts "ECO: base: $base_markers routing markers"
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
