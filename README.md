@@ -34,7 +34,16 @@ The open items stand in signoff/pending.
 
 The B0 revision is specified and its RTL and bench changes stand as patches
 in eco/b0 on a copy of the frozen sources. Its benches pass, and its two new
-runs fail on A0 as they should. No B0 layout exists yet.
+runs fail on A0 as they should. The B0 lane is built as a metal-only ECO on
+the routed A0 lane (run `lane-b0-eco-1`, flow/lane_b0): two spares of the
+stall cluster carry the new compare and 8 nets are rerouted with every other
+net held. Its sign-off passes every group but frozen, where the rerouted
+nets' new pin vias change M1, and record. The top's B0 layout does not
+exist yet.
+
+The cluster's routed ECO stage now runs through detailed routing. On
+`cluster-route-5` it repaired the slew pin and the spare clock pin and left
+193 of the 322 markers, and its sign-off had not ended when this landed.
 
 ![Routed lane, coloured by unit](runs/lane_routed.png)
 
@@ -102,6 +111,7 @@ the project's sign-off.
 | `make pictures` | Draws a level's layout picture and its maps of routing demand and cell density on global routes into runs/ (`PICTURE_RESULTS`, `PICTURE_NAME`). The pictures in runs/ come from it |
 | `make project-checks` | The four-state reset simulation, the scan shift simulation through every chain of both levels, the target checks of both levels and the flat timing, which `signoff` does not measure |
 | `make b0-source` | Copies rtl/, tb/ and tests/unit/ to build/b0/ and applies the B0 patches of eco/b0 there (eco/b0/README.md) |
+| `make signoff-lane-b0` | Builds the B0 lane from the routed A0 lane (B0 synthesis, the spare patch, the held route, final report, GDS and views) and runs `signoff run signoff/lane_b0.toml` |
 | `make signoff-b0-function` | The B0 benches with mutants through `signoff` on build/b0/ (signoff/lane_b0.toml and signoff/cluster_b0.toml, which hold only the function groups until the B0 databases exist), and the B0 benches on the A0 RTL, which pass only when runs `store_limit` and `dma_wait` alone fail. On one core the lane takes about 8 minutes and the cluster about 47, so this runs outside CI |
 | `make model` | The Murphi models of the crossbar protocol (about 4 minutes, outside CI) |
 | `make cases` | Regenerates tests/cases/ from the reference model |
