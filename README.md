@@ -24,8 +24,7 @@ spine centre. Detailed routing then left 322 markers instead of 1,353, and
 `signoff` (every group but drc and the RTL benches) passed setup and hold in
 every mode and corner, with +71.3 ps at SS and +7.8 ps at FF. The run still
 fails on those markers, read as 4 LVS shorts, and on one slew pin and one
-spare clock pin. Its B0 reserve is 28.7 ps short of 100 ps. The cluster's
-routed ECO stage does not yet run through detailed routing. A next
+spare clock pin. Its B0 reserve is 28.7 ps short of 100 ps. A next
 arrangement, which gave every band the full width of its lane's pins and kept
 a pin channel in front of the lanes (trial `cluster-xbar-5`), cut the hold
 buffers at the tree to 3,548 but overflowed global routing at the centre, so
@@ -70,7 +69,7 @@ runs/cluster-route-5_routing.png its routing demand on global routes.
 | Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster 9 chains, 38,575 scan flops, pass | `cluster-route-4` |
 | Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV). Cluster 1.24% (8.7 mV) on VDD | `lane-route-3`, `cluster-route-5` |
 | Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
-| DRC and LVS | Lane clean. Cluster LVS finds 4 shorts from 322 routing markers left in the select bands and the centre (miss). The cluster's drc group has not run on this layout | `lane-route-3`, `cluster-route-5` |
+| DRC and LVS | Lane clean. Cluster LVS finds 4 shorts from 322 routing markers left in the select bands and the centre (miss). The cluster's drc group, run alone, finds one V4 spacing marker in the 216 of 1,078 windows it sampled (miss) | `lane-route-3`, `cluster-route-5` |
 
 Run `cluster-route-4` rebuilt both levels with `make -j2 signoff` from
 commit 4014bda. Its lane repeated the figures of `lane-route-3`, whose record
@@ -79,8 +78,8 @@ run, in commit 9986212.
 
 Run `cluster-route-5` ran the cluster flow of commit 8edccde on the lane of
 `lane-route-3`, with the lane's views written by that commit's
-flow/lane/write_views.tcl. Its scan chains and its drc group were not run,
-so the scan and DRC rows keep the figures of `cluster-route-4`. The flow has
+flow/lane/write_views.tcl. Its scan chains were not run, so the scan row keeps the figures of
+`cluster-route-4`. Its drc group ran on its own after the other groups. The flow has
 changed since then in its hold repair (trial `cluster-xbar-4`) and its ECO
 stage, which no routed run has used yet.
 
@@ -105,7 +104,7 @@ the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make check` | The test command that CI runs: model tests, unit benches at A0 and at B0, both benches with mutants through `signoff` at A0, the lane flow through placement with its floorplan and constraint checks, the tests of the scan simulation and of the target and flat timing checks, and `signoff --early` on each level |
-| `make signoff` | Builds the lane and the cluster to GDS, writes the lane's views for the cluster, runs `signoff run` on the lane and then on the cluster (modes `func` and `shift` at SS, TT and FF), then the project's own checks below. With `make -j2 signoff` the lane's sign-off runs beside the cluster's build, and `SIGNOFF_RECORD=--record` writes both levels' figures to runs/signoff.csv. A clean run takes about seven hours |
+| `make signoff` | Builds the lane and the cluster to GDS, writes the lane's views for the cluster, runs `signoff run` on the lane and then on the cluster (modes `func` and `shift` at SS, TT and FF), then the project's own checks below. With `make -j2 signoff` the lane's sign-off runs beside the cluster's build, and `SIGNOFF_RECORD=--record` writes both levels' figures to runs/signoff.csv. A clean run took about seven hours in `cluster-route-4` and has not been timed since |
 | `make lane-final`, `make cluster-final` | Each level's flow to GDS, the lane ending with its routed ECO stage. Each lane stage runs again only when its inputs' content changes. The cluster's ECO stage, `make -C flow/cluster eco`, is not part of the flow yet, because its detailed route stops with DRT-1231 |
 | `make handoff` | Writes the hand-off views of both levels into build/handoff/a0 (doc/handoff.rst): GDS, LEF, Liberty at SS, TT and FF, the final netlist, sign-off's SPEF per corner, each mode's constraints with numeric budgets, the spare list, the scan chains and a power, IR and clock insertion summary. It takes the final databases and the sign-off runs of build/ |
 | `make pictures` | Draws a level's layout picture and its maps of routing demand and cell density on global routes into runs/ (`PICTURE_RESULTS`, `PICTURE_NAME`). The pictures in runs/ come from it |
