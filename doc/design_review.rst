@@ -254,9 +254,11 @@ step, the row says so.
      - The B0 reserve on the arbitration path is kept by the flow's repair
        target but not proved by a trial of the B0 change.
      - high
-     - Open. The B0 changes are to be tried as a scripted ECO on the routed
-       A0 database before A0 is final.
-     - Pending.
+     - The lane's change was tried on the routed A0 lane (lane-b0-eco-1).
+       Two spares beside the stall logic served, and the stall path keeps
+       +290.2 ps. The top's change is still to be tried on a routed A0
+       cluster.
+     - Pending for the top.
    * - P6
      - A clean ``make signoff`` takes about seven hours, most of it in the
        cluster's detailed routing (2 h 44 min for eleven passes).

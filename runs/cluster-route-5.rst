@@ -167,3 +167,17 @@ ECO stage fixes, but that stage does not yet run through detailed routing.
 The drc group, the RTL benches and mutants, and the record were not run.
 The B0 reserve is 28.7 ps short. The hold repair by path kind of trial xbar4
 is not in this run.
+
+DRC
+---
+
+The drc group ran on its own afterwards, with ``signoff run
+signoff/cluster.toml --only drc -j 8``, in 51 minutes. It failed on one
+marker in the windows it sampled::
+
+    FAIL  drc          3 of 4 items passed, 3065 s
+        fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (317.41, 84.73) in vpu_cluster
+        note: the deck ran on 216 of the die's 1078 windows; --seed draws others
+
+The marker lies in the band of u_lane6, among the routing markers that the
+detailed route left there.
