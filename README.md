@@ -42,9 +42,9 @@ exist yet.
 
 The cluster's routed ECO stage now runs through detailed routing. On
 `cluster-route-5` it repaired the slew pin and the spare clock pin and left
-193 of the 322 markers. Its sign-off passed slack, electrical, clocks and
-crossings, and still failed lvs on the same 4 shorts and routing on the
-markers that remain.
+193 of the 322 markers. Its sign-off passed slack (+81.1 ps at SS, +14.1 ps
+of hold at FF), electrical, clocks and crossings, and still failed lvs on 4
+shorts and routing on the markers that remain.
 
 ![Routed lane, coloured by unit](runs/lane_routed.png)
 
