@@ -3,19 +3,19 @@ design = "designs/cluster_b0.json"
 
 # The design reads build/b0, where make b0-source applies the patches of
 # eco/b0 to a copy of the frozen sources. The B0 cluster is a metal-only ECO
-# on the routed A0 cluster, built by flow/cluster_b0/cluster_b0.mk. Its
-# folders are the ECO variant's results, the B0 synthesis, and the A0 cluster
-# that [frozen] starts from. A trial run elsewhere is judged with
+# on the routed A0 cluster, the final database of A0's ECO variant, built by
+# flow/cluster_b0/cluster_b0.mk with the B0 lane master inside. Its folders
+# are the B0 variant's results, the B0 synthesis, and the A0 cluster that
+# [frozen] starts from. A trial run elsewhere is judged with
 # -D cluster_b0_results=FOLDER -D cluster_b0_synth=FOLDER, and with
-# -D cluster_a0_results=FOLDER when its A0 cluster lies elsewhere too. The
-# lanes are the A0 lane's views and layout until the B0 lane master is
-# signed off, and -D lane_views=FOLDER -D lane_gds=FILE swap them.
+# -D cluster_a0_results=FOLDER, -D lane_views=FOLDER and -D lane_gds=FILE
+# when its A0 cluster or its lanes lie elsewhere too.
 [vars]
 cluster_b0_results = "build/cluster_b0/results/asap7/cluster/b0"
 cluster_b0_synth = "build/cluster_b0/results/asap7/cluster/synth"
-cluster_a0_results = "build/cluster/results/asap7/cluster/base"
-lane_views = "build/lane/views"
-lane_gds = "build/lane/results/asap7/lane/eco/6_final.gds"
+cluster_a0_results = "build/cluster/results/asap7/cluster/eco"
+lane_views = "build/lane_b0/views"
+lane_gds = "build/lane_b0/results/asap7/lane/b0/6_final.gds"
 
 [files]
 synth = "$cluster_b0_synth/1_2_yosys.v"
@@ -27,8 +27,8 @@ gds = "$cluster_b0_results/6_final.gds"
 start = "$cluster_a0_results/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
 layers = ["M1"]
-except = ["u_xbar_request.head_valid_*_b0", "u_xbar_request.head_request_*_n", "u_xbar_request.dma_lost", "u_xbar_request.dma_count_clear", "u_xbar_request.dma_loss_count_*", "u_xbar_request.dma_force_next"]
-reason = "B0 is a metal-only respin: the A0 cells, places and fill stay, and only spare cells gain connections. The excepted nets are the outputs of the 24 spare gates that carry the change, which A0 left unconnected, so each needs one new VIA12. On cluster-route-5, 14 of those VIA12 pads reach past the output pins' M1 shapes, which drc judges. Every other pin keeps A0's VIA12"
+except = ["u_xbar_request.head_request_*_n", "u_xbar_request.dma_lost", "u_xbar_request.dma_count_clear", "u_xbar_request.dma_loss_count_*", "u_xbar_request.dma_force_*"]
+reason = "B0 is a metal-only respin: the A0 cells, places and fill stay, and only spare cells gain connections. The excepted nets are the outputs of the spare gates that carry the change, which A0 left unconnected, so each needs one new VIA12. On cluster-route-5, 14 of 24 such VIA12 pads reached past the output pins' M1 shapes, which drc judges. Every other pin keeps A0's VIA12"
 
 [[mode]]
 name = "func"

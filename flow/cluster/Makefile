@@ -29,7 +29,7 @@ CLUSTER_SYNTH_DONT_USE = $(CLUSTER_DONT_USE) *_ASAP7_75t_SL
 LANE_GDS ?= $(LANE_WORK)/results/asap7/lane/eco/6_final.gds
 
 # Pin the thread count, so that runs repeat.
-CLUSTER_CORES ?= 8
+CLUSTER_CORES ?= 10
 CLUSTER_ORFS_SYNTH = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CLUSTER_CONFIG) \
   WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_CORES) DONT_USE_CELLS='$(CLUSTER_SYNTH_DONT_USE)' \
   LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_GDS)

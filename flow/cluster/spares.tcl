@@ -44,6 +44,17 @@ set spread_kinds {NAND2x1 NOR2x1 AOI21x1 OAI21x1 XOR2x1 NAND2x1 BUFx2 SDFHx1}
 set gate_kinds {NAND2x1 NOR2x1 AOI21x1 OAI21x1}
 set flop_kinds {SDFHx1 SDFHx1 SDFHx1 SDFHx1}
 
+# Give the B0 arbitration change stronger spares on its path
+# The trial of the top's B0 change (run cluster-b0-eco-1) lost about 48 ps in
+# the two x1 gates that each lane's QN-only head_valid needed, and up to 30 ps
+# in force copies that shared one next-state gate. Each requester now gets an
+# OR2, which takes head_valid's QN and the force at once, and each pair of
+# lanes gets a force flop with its own next-state gates and a buffer. They
+# take the SLVT flavour of the head_valid registers they sit beside.
+set request_kinds {OR2x2 NAND2x2 NOR2x2}
+set force_kinds {SDFHx1 NAND3x1 NOR2x2 BUFx4}
+set path_flavour SL
+
 set clock_port [$block findBTerm clk]
 set scan_enable_port [$block findBTerm scan_en]
 if { $clock_port == "NULL" || $scan_enable_port == "NULL" } {
@@ -54,9 +65,12 @@ set scan_enable [$scan_enable_port getNet]
 
 set ::spare_fixed {}
 set ::spare_added 0
-proc place_group { block db dbu name kinds x y } {
+proc place_group { block db dbu name kinds x y {kinds_flavour ""} } {
   upvar 1 tie_master tie_master tie_pin tie_pin flavour flavour
   upvar 1 clock_net clock_net scan_enable scan_enable
+  if { $kinds_flavour eq "" } {
+    set kinds_flavour $flavour
+  }
 
   set tie [odb::dbInst_create $block $tie_master ${name}_tie]
   # Name the tie net apart from its cell. With one name for both, a SPEF
@@ -69,9 +83,9 @@ proc place_group { block db dbu name kinds x y } {
 
   set index 0
   foreach kind $kinds {
-    set master [$db findMaster ${kind}_ASAP7_75t_$flavour]
+    set master [$db findMaster ${kind}_ASAP7_75t_$kinds_flavour]
     if { $master == "NULL" } {
-      utl::error FLW 973 "${kind}_ASAP7_75t_$flavour not found"
+      utl::error FLW 973 "${kind}_ASAP7_75t_$kinds_flavour not found"
     }
     set spare [odb::dbInst_create $block $master ${name}_$index]
     foreach mterm [$master getMTerms] {
@@ -158,8 +172,15 @@ if { ![dict exists $requesters $dma_requester] } {
 
 # Place gates beside each requester's head_valid
 foreach requester [lsort -integer [dict keys $requesters]] {
-  place_group $block $db $dbu spare_request_$requester $gate_kinds \
-    {*}[centre_of [lsort -unique [dict get $requesters $requester]] $dbu]
+  set centre [centre_of [lsort -unique [dict get $requesters $requester]] $dbu]
+  place_group $block $db $dbu spare_request_$requester $gate_kinds {*}$centre
+  place_group $block $db $dbu spare_path_$requester $request_kinds {*}$centre $path_flavour
+}
+
+# Place a force flop and its gates beside each pair of lanes' head_valid
+for { set lane 0 } { $lane < $dma_requester } { incr lane 2 } {
+  set pair [lsort -unique [concat [dict get $requesters $lane] [dict get $requesters [expr {$lane + 1}]]]]
+  place_group $block $db $dbu spare_force_[expr {$lane / 2}] $force_kinds {*}[centre_of $pair $dbu] $path_flavour
 }
 
 # Place scan flops beside the DMA's arbitration
@@ -240,7 +261,7 @@ for { set i 0 } { $i < $groups } { incr i } {
   set point [lindex $points [expr {int($i * [llength $points] / $groups)}]]
   place_group $block $db $dbu spare_$i $spread_kinds {*}$point
 }
-puts "Spares: $::spare_added in [expr {$groups + [dict size $arbiters] + [dict size $requesters] + 1}] groups"
+puts "Spares: $::spare_added in [expr {$groups + [dict size $arbiters] + 2 * [dict size $requesters] + $dma_requester / 2 + 1}] groups"
 if { $::spare_added < $spare_count } {
   utl::error FLW 977 "only $::spare_added spares placed, $spare_count needed"
 }

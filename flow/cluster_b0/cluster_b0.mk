@@ -10,9 +10,9 @@ CLUSTER_B0_LANE_FLOW := $(CLUSTER_B0_ROOT)/flow/lane_b0
 # A trial elsewhere sets CLUSTER_B0_WORK and CLUSTER_B0_A0. The A0 cluster is
 # read only, and the ECO stage takes a copy of it.
 CLUSTER_B0_WORK ?= $(CLUSTER_B0_ROOT)/build/cluster_b0
-CLUSTER_B0_A0 ?= $(CLUSTER_B0_ROOT)/build/cluster/results/asap7/cluster/base
-CLUSTER_B0_LANE_VIEWS ?= $(CLUSTER_B0_ROOT)/build/lane/views
-CLUSTER_B0_LANE_GDS ?= $(CLUSTER_B0_ROOT)/build/lane/results/asap7/lane/eco/6_final.gds
+CLUSTER_B0_A0 ?= $(CLUSTER_B0_ROOT)/build/cluster/results/asap7/cluster/eco
+CLUSTER_B0_LANE_VIEWS ?= $(CLUSTER_B0_ROOT)/build/lane_b0/views
+CLUSTER_B0_LANE_GDS ?= $(CLUSTER_B0_ROOT)/build/lane_b0/results/asap7/lane/b0/6_final.gds
 CLUSTER_B0_CORES ?= 8
 
 # Detailed routing of the touched nets stops after pass
@@ -21,6 +21,9 @@ CLUSTER_B0_CORES ?= 8
 # each stubborn-tile pass after it took over 15 minutes on 2 cores.
 CLUSTER_B0_ROUTE_ITERATIONS ?= 5
 CLUSTER_B0_SOURCE ?= b0-source
+
+# Build the B0 lane master first, unless a trial names its views
+CLUSTER_B0_LANE ?= lane-b0-views
 
 CLUSTER_B0_STAMPS = $(CLUSTER_B0_WORK)/stamps
 CLUSTER_B0_RESULTS = $(CLUSTER_B0_WORK)/results/asap7/cluster
@@ -46,7 +49,7 @@ CLUSTER_B0_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CLUSTER_B0_CONFIG) \
 
 # Synthesise the B0 RTL with the A0 settings
 # Its netlist is what the patched A0 cluster is proved equal to.
-cluster-b0-synth: $(CLUSTER_B0_SOURCE)
+cluster-b0-synth: $(CLUSTER_B0_SOURCE) $(CLUSTER_B0_LANE)
 	$(CLUSTER_B0_STAGE) $(CLUSTER_B0_STAMPS)/synth.stamp - $(CLUSTER_B0_RTL) $(CLUSTER_B0_CONFIG) \
 	  $(CLUSTER_B0_LANE_VIEWS)/vpu_lane_slow.lib $(CLUSTER_B0_STAGE) -- \
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CLUSTER_B0_CONFIG) WORK_HOME=$(CLUSTER_B0_WORK) FLOW_VARIANT=synth \

@@ -254,7 +254,7 @@ foreach inst [$block getInsts] {
 puts "B0 ECO: [llength $free_spares] free spares"
 
 # Take the nearest free spare of a kind to a list of cells
-proc take_spare { kind targets purpose } {
+proc take_spare { kind targets purpose {group spare_*} } {
   upvar #0 free_spares free_spares
   set x 0
   set y 0
@@ -266,7 +266,7 @@ proc take_spare { kind targets purpose } {
   set best ""
   set best_distance 0
   foreach inst $free_spares {
-    if { ![string match ${kind}_ASAP7_* [[$inst getMaster] getName]] } {
+    if { ![string match ${kind}_ASAP7_* [[$inst getMaster] getName]] || ![string match $group [$inst getName]] } {
       continue
     }
     lassign [$inst getLocation] spare_x spare_y
@@ -315,107 +315,114 @@ proc new_net { name } {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# Hold each lane's requests in the forced cycle
-# head_request is head_valid & !dma_force, and the arbiters read its
-# complement, so a spare NOR2 with one input tied low inverts the A0 net
-# and a spare NAND2 combines it with !dma_force. One gate can't do it,
-# because the A0 net carries !head_valid and the arbiters need it unchanged
-# outside the forced cycle.
-set request_gates [dict create]
-for { set lane 0 } { $lane < $lanes } { incr lane } {
-  set register [dict get $head_registers $lane]
-  set head_net [[$register findITerm QN] getNet]
-  set inverter [take_spare NOR2x1 $register "head_valid\[$lane\]"]
-  set gate [take_spare NAND2x1 $register "head_request\[$lane\]"]
-  set head_valid [new_net u_xbar_request/head_valid_${lane}_b0]
-  set request_n [new_net u_xbar_request/head_request_${lane}_n]
-  connect $inverter A $head_net
-  connect $inverter Y $head_valid
-  connect $gate A $head_valid
-  connect $gate Y $request_n
-  foreach iterm [dict get $arbiter_loads $lane] {
-    move_pin $iterm $request_n
+# Find or make a spare flop's output net
+# A flop that no scan chain took yet has no net on QN.
+proc flop_output { flop name } {
+  set net [[$flop findITerm QN] getNet]
+  if { $net eq "NULL" } {
+    set net [new_net $name]
+    connect $flop QN $net
   }
-  dict set request_gates $lane $gate
-  puts "B0 ECO: [llength [dict get $arbiter_loads $lane]] arbiter loads of head_valid\[$lane\] to [$request_n getName]"
+  touch $net
+  return $net
 }
 
 # Copy dma_force beside each pair of lanes
 # The force starts as early as head_valid and runs the same arbitration
-# path, so one flop can't reach all eight gates in time. A first trial on
-# cluster-route-5 with a single SDFHx1 read 329 ps of slew on the force net
-# and -251 ps of setup.
-# Each copy takes the same next state, and the lanes pair up by the place
-# of their head_valid registers in the A0 spine.
-set forces {}
-foreach pair {{0 1} {4 5} {2 3} {6 7}} {
-  set gates [lmap lane $pair {dict get $request_gates $lane}]
-  set force [take_spare SDFHx1 $gates "dma_force of lanes [join $pair { and }]"]
-  set force_n [[$force findITerm QN] getNet]
-  touch $force_n
-  foreach gate $gates {
-    connect $gate B $force_n
+# path, so each pair of lanes takes its own copy from the spare force flop
+# that A0 placed beside their head_valid registers. A copy's D takes the
+# complement of the next state, so that its QN gives dma_force itself, and
+# each copy has its own next-state NAND3 of dma_lost, the reset and
+# count == 3. On cluster-route-5 one shared next-state gate left the copies
+# 30 ps short (run cluster-b0-eco-1).
+set forces [dict create]
+foreach pair {{0 1} {2 3} {4 5} {6 7}} {
+  set registers [lmap lane $pair {dict get $head_registers $lane}]
+  set force [take_spare SDFHx1 $registers "dma_force of lanes [join $pair { and }]" spare_force_*]
+  set force_gate [take_spare NAND3x1 [list $force] "dma_force next of lanes [join $pair { and }]"]
+  set force_net [flop_output $force u_xbar_request/dma_force_[lindex $pair 0]]
+  set force_next_n [new_net u_xbar_request/dma_force_next_n_[lindex $pair 0]]
+  connect $force_gate Y $force_next_n
+  connect $force D $force_next_n
+  foreach lane $pair {
+    dict set forces $lane [list $force $force_gate $force_net]
   }
-  lappend forces $force
+}
+
+# Hold each lane's requests in the forced cycle
+# head_request is head_valid & !dma_force, and the arbiters read its
+# complement, !head_valid | dma_force. The A0 net carries !head_valid, so
+# one spare OR2 of that net and the force copy gives it.
+foreach lane [range $lanes] {
+  set register [dict get $head_registers $lane]
+  set head_net [[$register findITerm QN] getNet]
+  set gate [take_spare OR2x2 [list $register] "head_request\[$lane\]"]
+  set request_n [new_net u_xbar_request/head_request_${lane}_n]
+  connect $gate A $head_net
+  connect $gate B [lindex [dict get $forces $lane] 2]
+  connect $gate Y $request_n
+  foreach iterm [dict get $arbiter_loads $lane] {
+    move_pin $iterm $request_n
+  }
+  puts "B0 ECO: [llength [dict get $arbiter_loads $lane]] arbiter loads of head_valid\[$lane\] to [$request_n getName]"
 }
 
 # Take the loss counter's registers beside the DMA head
-set count_low [take_spare SDFHx1 $dma_head "dma_loss_count\[0\]"]
-set count_high [take_spare SDFHx1 $dma_head "dma_loss_count\[1\]"]
-set count_low_n [[$count_low findITerm QN] getNet]
-set count_high_n [[$count_high findITerm QN] getNet]
-touch $count_low_n
-touch $count_high_n
+set count_low [take_spare SDFHx1 [list $dma_head] "dma_loss_count\[0\]"]
+set count_high [take_spare SDFHx1 [list $dma_head] "dma_loss_count\[1\]"]
+set count_low_n [flop_output $count_low u_xbar_request/dma_loss_count_0_n]
+set count_high_n [flop_output $count_high u_xbar_request/dma_loss_count_1_n]
 
 # Count the DMA's losses
-# The registers hold the count and the force as they are, so their QN
-# pins give the complements. clear is !(rst_n & dma_lost), and each next
-# state is NOR2(clear, x) for x = count0, count0 == count1 and !(count == 3).
+# The count registers hold the count as it is, so their QN pins give the
+# complements. clear is !(rst_n & dma_lost), and each next state is
+# NOR2(clear, x) for x = count0 and count0 == count1. dma_lost reaches the
+# four force copies across the spine, so it takes an x2 NOR2.
 set lost [new_net u_xbar_request/dma_lost]
 set clear [new_net u_xbar_request/dma_count_clear]
 set count_low_q [new_net u_xbar_request/dma_loss_count_0]
 set count_same [new_net u_xbar_request/dma_loss_count_same]
-set count_not_three [new_net u_xbar_request/dma_loss_count_not_3]
+set count_three [new_net u_xbar_request/dma_loss_count_3]
 set count_low_next [new_net u_xbar_request/dma_loss_count_0_next]
 set count_high_next [new_net u_xbar_request/dma_loss_count_1_next]
-set force_next [new_net u_xbar_request/dma_force_next]
 
 set dma_head_net [[$dma_head findITerm QN] getNet]
-set gate [take_spare NOR2x1 $dma_head dma_lost]
+set gate [take_spare NOR2x2 [list $dma_head] dma_lost]
 connect $gate A $dma_head_net
 connect $gate B $grant
 connect $gate Y $lost
-set gate [take_spare NAND2x1 $dma_head dma_count_clear]
+set gate [take_spare NAND2x1 [list $dma_head] dma_count_clear]
 connect $gate A $lost
 connect $gate B $reset
 connect $gate Y $clear
-set gate [take_spare NOR2x1 $count_low "dma_loss_count\[0\]"]
+set gate [take_spare NOR2x1 [list $count_low] "dma_loss_count\[0\]"]
 connect $gate A $count_low_n
 connect $gate Y $count_low_q
-set gate [take_spare NOR2x1 $count_low "dma_loss_count\[0\] next"]
+set gate [take_spare NOR2x1 [list $count_low] "dma_loss_count\[0\] next"]
 connect $gate A $clear
 connect $gate B $count_low_q
 connect $gate Y $count_low_next
-set gate [take_spare XOR2x1 $count_high "dma_loss_count_same"]
+set gate [take_spare XOR2x1 [list $count_high] "dma_loss_count_same"]
 connect $gate A $count_low_q
 connect $gate B $count_high_n
 connect $gate Y $count_same
-set gate [take_spare NOR2x1 $count_high "dma_loss_count\[1\] next"]
+set gate [take_spare NOR2x1 [list $count_high] "dma_loss_count\[1\] next"]
 connect $gate A $clear
 connect $gate B $count_same
 connect $gate Y $count_high_next
-set gate [take_spare NAND2x1 $count_high "dma_loss_count_not_3"]
-connect $gate A $count_low_q
-connect $gate B $count_same
-connect $gate Y $count_not_three
-set gate [take_spare NOR2x1 $count_high "dma_force next"]
-connect $gate A $clear
-connect $gate B $count_not_three
-connect $gate Y $force_next
+set gate [take_spare NOR2x1 [list $count_high] "dma_loss_count_3"]
+connect $gate A $count_low_n
+connect $gate B $count_high_n
+connect $gate Y $count_three
 connect $count_low D $count_low_next
 connect $count_high D $count_high_next
-foreach force $forces {
-  connect $force D $force_next
+
+# Finish each copy's next state
+foreach pair {{0 1} {2 3} {4 5} {6 7}} {
+  set force_gate [lindex [dict get $forces [lindex $pair 0]] 1]
+  connect $force_gate A $lost
+  connect $force_gate B $reset
+  connect $force_gate C $count_three
 }
 
 # Check that no cell changed
