@@ -32,3 +32,16 @@ lane,setup_slack_ns,0.027282
 lane,synth_cells,21634
 lane,timed_endpoints,16940
 lane,wire_length_um,133472
+lane_b0,bench_cycles,2432
+lane_b0,cell_area_um2,3500.28
+lane_b0,core_area_um2,8737.07
+lane_b0,die_area_um2,8944.39
+lane_b0,excepted_endpoints,0
+lane_b0,exceptions,4
+lane_b0,hold_slack_ns,0.003975
+lane_b0,period_ns,1.111
+lane_b0,power_mw,23.4428
+lane_b0,setup_slack_ns,0.027282
+lane_b0,synth_cells,21489
+lane_b0,timed_endpoints,16940
+lane_b0,wire_length_um,133479
