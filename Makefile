@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 4
   lane-place lane-check cluster-place early-lane early-cluster \
   model cases lane-final lane-views cluster-final signoff lane-signoff-status signoff-lane \
   signoff-cluster project-checks four-state scan-lane scan-cluster test-scan targets-lane targets-cluster \
-  flat-timing test-scripts pictures signoff-lane-b0 handoff handoff-cluster handoff-lane clean
+  flat-timing test-scripts pictures signoff-lane-b0 handoff handoff-cluster handoff-lane handoff-lane-views clean
 
 # Run what CI runs
 check: test-model test-unit test-unit-b0 function-lane function-cluster lane-check test-scan test-scripts \
@@ -151,11 +151,11 @@ signoff: lane-signoff-status cluster-final
 	done
 	@! grep -qv '^0$$' $(SIGNOFF_LOGS)/lane.status $(SIGNOFF_LOGS)/cluster.status $(SIGNOFF_LOGS)/project.status
 
-lane-signoff-status: lane-final
+lane-signoff-status: lane-final handoff-lane-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) signoff-lane; echo $$? > $(SIGNOFF_LOGS)/lane.status
 
-signoff-lane:
+signoff-lane: handoff-lane-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/lane.toml -j $(LANE_SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/lane.log; exit $${PIPESTATUS[0]}
 
@@ -251,21 +251,30 @@ handoff-cluster:
 	cp $(subst /results/,/reports/,$(CLUSTER_RESULTS))/scan_chains.rpt $(HANDOFF)/cluster/scan_chains.rpt
 	python3 scripts/handoff_summary.py $(SIGNOFF_OUT)/cluster/report.json $(HANDOFF)/cluster/power.md
 
-handoff-lane:
-	@mkdir -p $(HANDOFF)/lane
+# Write the lane's small views, which sign-off compares with the committed
+# copies in handoff/, and then the large ones and the power summary, which
+# come from the lane's sign-off.
+LANE_HANDOFF = $(BUILD)/handoff/a0/lane
+
+handoff-lane-views: lane-views
+	@mkdir -p $(LANE_HANDOFF)
 	for mode in func shift; do \
 	  bash -c ". $(LANE_VARS) && HANDOFF_CORNER=slow HANDOFF_MODE=$$mode HANDOFF_MODELS=0 \
-	    HANDOFF_DIR=$(HANDOFF)/lane HANDOFF_DESIGN=vpu_lane HANDOFF_DB=$(LANE_FINAL_DB) \
+	    HANDOFF_DIR=$(LANE_HANDOFF) HANDOFF_DESIGN=vpu_lane HANDOFF_DB=$(LANE_FINAL_DB) \
 	    HANDOFF_SPEF=$(basename $(LANE_FINAL_DB)).spef HANDOFF_SDC=flow/constraints/lane_$$mode.sdc \
 	    HANDOFF_BLOCK_VIEWS=/nonexistent openroad -no_splash -no_init -threads 1 -exit $(HANDOFF_VIEWS)" || exit 1; \
 	done
-	cp $(LANE_VIEWS)/vpu_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/vpu_lane_$(corner).lib) $(HANDOFF)/lane/
-	HANDOFF_DB=$(LANE_FINAL_DB) HANDOFF_SPARES=$(HANDOFF)/lane/spares.csv \
+	cp $(LANE_VIEWS)/vpu_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/vpu_lane_$(corner).lib) $(LANE_HANDOFF)/
+	HANDOFF_DB=$(LANE_FINAL_DB) HANDOFF_SPARES=$(LANE_HANDOFF)/spares.csv \
 	  openroad -no_splash -no_init -threads 1 -exit flow/handoff/spares.tcl
-	cp $(basename $(LANE_FINAL_DB)).gds $(HANDOFF)/lane/vpu_lane.gds
-	cp $(basename $(LANE_FINAL_DB)).v $(HANDOFF)/lane/vpu_lane.v
-	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/lane/parasitics/$$corner.spef $(HANDOFF)/lane/vpu_lane_$$corner.spef || exit 1; done
-	python3 scripts/handoff_summary.py $(SIGNOFF_OUT)/lane/report.json $(HANDOFF)/lane/power.md
+	SCAN_REPORT_LEVEL=lane SCAN_REPORT_LANE_DB=$(LANE_FINAL_DB) SCAN_REPORT_SHIFT_SDC=$(LANE_HANDOFF)/vpu_lane_shift.sdc \
+	  SCAN_REPORT_FILE=$(LANE_HANDOFF)/scan_chains.rpt openroad -no_splash -no_init -threads 1 -exit flow/cluster/scan_report.tcl
+
+handoff-lane: handoff-lane-views
+	cp $(basename $(LANE_FINAL_DB)).gds $(LANE_HANDOFF)/vpu_lane.gds
+	cp $(basename $(LANE_FINAL_DB)).v $(LANE_HANDOFF)/vpu_lane.v
+	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/lane/parasitics/$$corner.spef $(LANE_HANDOFF)/vpu_lane_$$corner.spef || exit 1; done
+	python3 scripts/handoff_summary.py $(SIGNOFF_OUT)/lane/report.json $(LANE_HANDOFF)/power.md
 
 # Check the crossbar protocol models (outside CI)
 model:

@@ -35,3 +35,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Committed hand-off views equal those of make handoff-lane
+# power.md is left out, because it is taken from this sign-off's own report.
+[[rebuilt]]
+committed = "handoff/a0/lane/vpu_lane.lef"
+built = "build/handoff/a0/lane/vpu_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/a0/lane/vpu_lane_*.lib"
+built = "build/handoff/a0/lane/vpu_lane_*.lib"
+
+[[rebuilt]]
+committed = "handoff/a0/lane/vpu_lane_*.sdc"
+built = "build/handoff/a0/lane/vpu_lane_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/a0/lane/spares.csv"
+built = "build/handoff/a0/lane/spares.csv"
+
+[[rebuilt]]
+committed = "handoff/a0/lane/scan_chains.rpt"
+built = "build/handoff/a0/lane/scan_chains.rpt"

@@ -1,4 +1,4 @@
-# Cluster scan chain report
+# Scan chain report
 
 set ::failures 0
 proc fail { message } {
@@ -6,8 +6,20 @@ proc fail { message } {
   incr ::failures
 }
 
-# Follow a clock net back to its port through buffers, inverters and clock gates
-proc clock_port_of { net } {
+# Write the report and give the verdict
+proc write_report { lines } {
+  set report [open $::env(SCAN_REPORT_FILE) w]
+  puts $report [join $lines "\n"]
+  close $report
+  if { $::failures > 0 } {
+    puts "Scan report: FAIL ($::failures problems)"
+    exit 1
+  }
+  puts "Scan report: PASS, written to $::env(SCAN_REPORT_FILE)"
+}
+
+# Follow a net back to its input port through buffers, inverters and clock gates
+proc input_port_of { net } {
   for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] eq "INPUT" } {
@@ -157,13 +169,66 @@ set lane_db [odb::dbDatabase_create]
 odb::read_db $lane_db $::env(SCAN_REPORT_LANE_DB)
 set lane_block [[$lane_db getChip] getBlock]
 set lane_chains [dict create]
+set lane_lines {}
+set lane_flops {}
 dict for {chain entry} [trace_chains $lane_block {}] {
-  lassign $entry flops inverting last passes end
+  lassign $entry flops inverting last passes end path
   if { $end ne "scan_out\[$chain\]" } {
     fail "lane chain $chain ends at '$end'"
   }
   dict set lane_chains $chain [list $flops $inverting]
   puts [format "Scan report: lane chain %d holds %d flops%s" $chain $flops [expr {$inverting ? ", inverting" : ""}]]
+  lappend lane_lines [format "chain %d: scan_in\[%d\] to %s, %d flops, %s, last flop %s" \
+    $chain $chain $end $flops [expr {$inverting ? "inverting" : "not inverting"}] \
+    [expr {$last eq "" ? "none" : [$last getName]}]]
+  lappend lane_flops {*}$path
+}
+
+# Report the lane alone for its hand-off
+# The shift clock and the scan enable are the ports that every chain flop's
+# clock and scan enable lead back to. The test mode ports are the others that
+# the written shift constraints hold, so the report agrees with that view.
+if { [info exists ::env(SCAN_REPORT_LEVEL)] && $::env(SCAN_REPORT_LEVEL) eq "lane" } {
+  foreach pin {CLK SE} {
+    set ports [dict create]
+    foreach inst $lane_flops {
+      dict incr ports [input_port_of [[$inst findITerm $pin] getNet]]
+    }
+    if { [dict size $ports] != 1 || [lindex [dict keys $ports] 0] eq "" } {
+      fail "the chain flops' $pin pins lead back to '[dict keys $ports]', not to one port"
+    }
+    set control_port($pin) [lindex [dict keys $ports] 0]
+  }
+
+  # Read the held ports of the shift constraints
+  set held [dict create]
+  set sdc [open $::env(SCAN_REPORT_SHIFT_SDC)]
+  foreach line [split [read $sdc] "\n"] {
+    if { [regexp {^set_case_analysis (\S+) \[get_ports \{?([^\]\}]+)\}?\]$} $line -> value port] } {
+      dict set held $port $value
+    }
+  }
+  close $sdc
+  if { ![dict exists $held $control_port(SE)] || [dict get $held $control_port(SE)] ne "1" } {
+    fail "the shift constraints do not hold the scan enable $control_port(SE) at 1"
+  }
+  set test_ports [dict remove $held $control_port(SE)]
+  if { [dict size $test_ports] == 0 } {
+    fail "the shift constraints hold no test mode port"
+  }
+
+  # List the scan controls after the chains
+  set flops [llength $lane_flops]
+  set controls [list "shift clock: $control_port(CLK), at all $flops chain flops" \
+    "scan enable: $control_port(SE), held at 1 while shifting, at all $flops chain flops"]
+  dict for {port value} $test_ports {
+    lappend controls "test mode: $port, held at $value while shifting"
+  }
+  foreach line $controls {
+    puts "Scan report: $line"
+  }
+  write_report [concat $lane_lines $controls]
+  exit
 }
 
 # Trace the cluster's chains through the lanes
@@ -184,7 +249,7 @@ dict for {chain entry} [trace_chains $block $lane_chains] {
   set domain [expr {$chain == $link_chain ? "link_clk" : "clk"}]
   set top_flops [llength $path]
   foreach inst $path {
-    set port [clock_port_of [[$inst findITerm CLK] getNet]]
+    set port [input_port_of [[$inst findITerm CLK] getNet]]
     if { $port ne $domain } {
       fail "chain $chain holds [$inst getName] of '$port', not $domain"
     }
@@ -199,12 +264,4 @@ dict for {chain entry} [trace_chains $block $lane_chains] {
   lappend lines $line
 }
 
-set report [open $::env(SCAN_REPORT_FILE) w]
-puts $report [join $lines "\n"]
-close $report
-
-if { $::failures > 0 } {
-  puts "Scan report: FAIL ($::failures problems)"
-  exit 1
-}
-puts "Scan report: PASS, written to $::env(SCAN_REPORT_FILE)"
+write_report $lines

@@ -18,6 +18,18 @@ switch $corner {
   default { utl::error FLW 991 "unknown corner $corner" }
 }
 lappend lib_files {*}[glob -nocomplain [file join $::env(HANDOFF_BLOCK_VIEWS) *_$corner.lib]]
+
+# Read the SRAMs' views too
+# They have only a typical view, which every corner takes with the derate
+# that the constraints put on it. The cluster's list holds the lanes' slow
+# view, which the corner's own lane view stands for.
+if { [info exists ::env(ADDITIONAL_LIBS)] } {
+  foreach lib_file $::env(ADDITIONAL_LIBS) {
+    if { ![regexp {_(slow|typical|fast)\.lib$} $lib_file] } {
+      lappend lib_files $lib_file
+    }
+  }
+}
 foreach lib_file $lib_files {
   read_liberty $lib_file
 }
@@ -32,12 +44,39 @@ if { [$block getName] ne $design } {
 # from the mean clock arrival into a number, so the file sources nothing.
 set ::clock_tree_built 1
 if { !$::env(HANDOFF_MODELS) } {
+  # Keep the derates on library cells
+  # write_sdc leaves out set_timing_derate on library cells, such as the
+  # SRAMs' own 10% derate, so those commands are written after it.
+  set ::cell_derates {}
+  rename ::sta::set_timing_derate ::sta::handoff_set_timing_derate
+  proc ::sta::set_timing_derate { args } {
+    set words {}
+    set cells {}
+    foreach arg $args {
+      if { [string match -* $arg] || [string is double -strict $arg] } {
+        lappend words $arg
+      } else {
+        set cells [lmap cell $arg {get_full_name $cell}]
+      }
+    }
+    if { $cells ne {} } {
+      lappend ::cell_derates "set_timing_derate [join $words] \[get_lib_cells {$cells}\]"
+    }
+    ::sta::handoff_set_timing_derate {*}$args
+  }
+  # The global command is an import of the renamed one, so it is pointed at
+  # the wrapper too.
+  rename ::set_timing_derate {}
+  interp alias {} ::set_timing_derate {} ::sta::set_timing_derate
   read_sdc $::env(HANDOFF_SDC)
   read_spef $::env(HANDOFF_SPEF)
   set_propagated_clock [all_clocks]
   set sdc_path [file join $views_dir ${design}_$::env(HANDOFF_MODE).sdc]
   write_sdc -no_timestamp -digits 4 $sdc_path
-  puts "Handoff: wrote $sdc_path"
+  set file [open $sdc_path a]
+  puts $file [join $::cell_derates "\n"]
+  close $file
+  puts "Handoff: wrote $sdc_path with [llength $::cell_derates] library cell derates"
   exit
 }
 

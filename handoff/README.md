@@ -1,0 +1,34 @@
+# Hand-off views
+
+This folder holds the small hand-off views of `vpu_lane` at A0, one folder a
+revision and level, so that you can take them without building the project.
+They come from run lane-route-3, the lane that sign-off passed, whose final
+database is the routed ECO stage's `build/lane/results/asap7/lane/eco/6_final.odb`.
+doc/handoff.rst describes each view and the budgets behind it.
+
+## How the files are made
+
+Every file here is generated, so you do not edit one by hand. `make
+handoff-lane-views` writes them into `build/handoff/a0/lane` with these
+scripts, and `make handoff-lane` adds `power.md` and the large views.
+
+| File | Written by |
+|---|---|
+| `vpu_lane.lef`, `vpu_lane_slow.lib`, `vpu_lane_typical.lib`, `vpu_lane_fast.lib` | `flow/lane/write_views.tcl` (`make lane-views`), copied from `build/lane/views` |
+| `vpu_lane_func.sdc`, `vpu_lane_shift.sdc` | `flow/handoff/write_views.tcl` |
+| `spares.csv` | `flow/handoff/spares.tcl` |
+| `scan_chains.rpt` | `flow/cluster/scan_report.tcl` at its lane level |
+| `power.md` | `scripts/handoff_summary.py`, from the lane's sign-off report |
+
+To renew them after a new lane is signed off, run `make handoff-lane` and
+copy the files above from `build/handoff/a0/lane` into `handoff/a0/lane`.
+`signoff run signoff/lane.toml` then checks in its `rebuilt` check that each
+committed file but `power.md` equals the one just built. `power.md` is left
+out because it is taken from the same sign-off run that judges it.
+
+## Large views
+
+The layout (`vpu_lane.gds`), the final netlist (`vpu_lane.v`) and sign-off's
+extractions (`vpu_lane_SS.spef`, `vpu_lane_TT.spef`, `vpu_lane_FF.spef`) are
+too large to commit. `make handoff` rebuilds them in `build/handoff/a0`,
+together with the cluster's views.
