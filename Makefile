@@ -13,7 +13,8 @@ SIGNOFF_CORES ?= 4
   lane-place lane-check cluster-place early-lane early-cluster \
   model cases lane-final lane-views cluster-final signoff lane-signoff-status signoff-lane \
   signoff-cluster project-checks four-state scan-lane scan-cluster test-scan targets-lane targets-cluster \
-  flat-timing test-scripts pictures signoff-lane-b0 handoff handoff-cluster handoff-lane handoff-lane-views clean
+  flat-timing test-scripts pictures signoff-lane-b0 signoff-cluster-b0 lane-b0-signoff-status cluster-signoff-status \
+  cluster-b0-signoff-status project-checks-status flat-timing-b0 handoff handoff-cluster handoff-cluster-views handoff-lane handoff-lane-views clean
 
 # Run what CI runs
 check: test-model test-unit test-unit-b0 function-lane function-cluster lane-check test-scan test-scripts \
@@ -133,27 +134,44 @@ lane-views: lane-final
 cluster-final: lane-views
 	$(MAKE) -j1 -C flow/cluster eco LANE_DB=$(LANE_FINAL_DB)
 
-# Sign off both levels in every mode and corner, then run the project's own
-# checks. Every part runs even when one before it fails, so that each check
-# reports a figure, and the target fails at the end if any part failed. With
-# make -j2 the lane's sign-off runs on LANE_SIGNOFF_CORES beside the cluster's
-# build. SIGNOFF_RECORD=--record writes both levels' figures to
-# runs/signoff.csv.
+# Sign off both levels of both revisions in every mode and corner, then run
+# the project's own checks. Every part runs even when one before it fails, so
+# that each check reports a figure, and the target fails at the end if any
+# part failed. With make -j3 the lanes' sign-off runs on LANE_SIGNOFF_CORES
+# beside the cluster's build, and the B0 cluster's ECO and sign-off beside
+# the A0 cluster's sign-off. SIGNOFF_RECORD=--record writes every level's
+# figures to runs/signoff.csv.
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
 LANE_SIGNOFF_CORES ?= 4
 SIGNOFF_RECORD ?=
+SIGNOFF_PARTS = lane lane_b0 cluster cluster_b0 project
 
-signoff: lane-signoff-status cluster-final
-	$(MAKE) signoff-cluster; echo $$? > $(SIGNOFF_LOGS)/cluster.status
-	$(MAKE) project-checks; echo $$? > $(SIGNOFF_LOGS)/project.status
-	@for part in lane cluster project; do \
+signoff: lane-signoff-status lane-b0-signoff-status cluster-signoff-status cluster-b0-signoff-status \
+  project-checks-status
+	@for part in $(SIGNOFF_PARTS); do \
 	  echo "signoff: $$part exit status $$(cat $(SIGNOFF_LOGS)/$$part.status)"; \
 	done
-	@! grep -qv '^0$$' $(SIGNOFF_LOGS)/lane.status $(SIGNOFF_LOGS)/cluster.status $(SIGNOFF_LOGS)/project.status
+	@! grep -qv '^0$$' $(foreach part,$(SIGNOFF_PARTS),$(SIGNOFF_LOGS)/$(part).status)
 
 lane-signoff-status: lane-final handoff-lane-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) signoff-lane; echo $$? > $(SIGNOFF_LOGS)/lane.status
+
+lane-b0-signoff-status: lane-final
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) signoff-lane-b0; echo $$? > $(SIGNOFF_LOGS)/lane_b0.status
+
+cluster-signoff-status: cluster-final
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) signoff-cluster; echo $$? > $(SIGNOFF_LOGS)/cluster.status
+
+cluster-b0-signoff-status: cluster-final lane-b0-signoff-status
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) signoff-cluster-b0; echo $$? > $(SIGNOFF_LOGS)/cluster_b0.status
+
+project-checks-status: cluster-signoff-status lane-signoff-status cluster-b0-signoff-status
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) project-checks; echo $$? > $(SIGNOFF_LOGS)/project.status
 
 signoff-lane: handoff-lane-views
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -163,8 +181,12 @@ signoff-cluster:
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/cluster.toml -D cluster_results=$(CLUSTER_RESULTS) -D cluster_base=$(CLUSTER_BASE_RESULTS) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/cluster.log; exit $${PIPESTATUS[0]}
 
+signoff-cluster-b0: cluster-b0-eco
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/cluster_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/cluster_b0.log; exit $${PIPESTATUS[0]}
+
 # Measure what sign-off does not
-project-checks: four-state scan-lane scan-cluster targets-lane targets-cluster flat-timing
+project-checks: four-state scan-lane scan-cluster targets-lane targets-cluster flat-timing flat-timing-b0
 
 # Hold both levels to the floorplan, SLVT, spare and B0 reserve targets
 targets-lane:
@@ -176,6 +198,10 @@ targets-cluster:
 # Time both levels flat, from the netlists and extractions of their sign-off runs
 flat-timing:
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+flat-timing-b0:
+	FLAT_LANE_OUT=$(SIGNOFF_OUT)/lane_b0 FLAT_CLUSTER_OUT=$(SIGNOFF_OUT)/cluster_b0 \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 # Test the target and flat timing checks on small good and broken designs
 test-scripts:
@@ -229,7 +255,7 @@ HANDOFF_VIEWS = flow/handoff/write_views.tcl
 
 handoff: handoff-cluster handoff-lane
 
-handoff-cluster:
+handoff-cluster-views: cluster-final
 	@mkdir -p $(HANDOFF)/cluster
 	for corner in $(HANDOFF_CORNERS); do \
 	  bash -c ". $(CLUSTER_VARS) && HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_MODELS=1 \
@@ -245,10 +271,12 @@ handoff-cluster:
 	done
 	HANDOFF_DB=$(CLUSTER_RESULTS)/6_final.odb HANDOFF_SPARES=$(HANDOFF)/cluster/spares.csv \
 	  openroad -no_splash -no_init -threads 1 -exit flow/handoff/spares.tcl
+	cp $(subst /results/,/reports/,$(CLUSTER_RESULTS))/scan_chains.rpt $(HANDOFF)/cluster/scan_chains.rpt
+
+handoff-cluster: handoff-cluster-views
 	cp $(CLUSTER_RESULTS)/6_final.gds $(HANDOFF)/cluster/vpu_cluster.gds
 	cp $(CLUSTER_RESULTS)/6_final.v $(HANDOFF)/cluster/vpu_cluster.v
 	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/cluster/parasitics/$$corner.spef $(HANDOFF)/cluster/vpu_cluster_$$corner.spef || exit 1; done
-	cp $(subst /results/,/reports/,$(CLUSTER_RESULTS))/scan_chains.rpt $(HANDOFF)/cluster/scan_chains.rpt
 	python3 scripts/handoff_summary.py $(SIGNOFF_OUT)/cluster/report.json $(HANDOFF)/cluster/power.md
 
 # Write the lane's small views, which sign-off compares with the committed

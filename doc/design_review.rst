@@ -266,9 +266,16 @@ step, the row says so.
        copies of the force register. It left setup at -30.0 ps. The fix is
        a spare NAND2 and NOR2 of drive x2 beside every head_valid register,
        and a spare flop with its own next-state gate beside each pair of
-       lanes' arbiters, placed by A0's spare script.
-     - Run cluster-b0-eco-1 for the finding. Pending for the fix, which
-       needs a new A0 layout.
+       lanes' arbiters, placed by A0's spare script. A0 now places an SLVT
+       OR2x2, NAND2x2 and NOR2x2 beside each head_valid register, and a
+       force flop with a NAND3, a NOR2x2 and a BUFx4 beside each pair of
+       lanes, so that each lane's request takes one OR2 and each force copy
+       its own next-state NAND3.
+     - Run cluster-b0-eco-1 for the finding. On the placed cluster of run
+       cluster-route-7 the top's B0 patch, mapped onto the new spares,
+       costs 16.4 ps on the arbitration path (+130.0 to +113.6 ps on
+       Steiner estimates), against about 100 ps in cluster-b0-eco-1.
+       B0_ROUTED
    * - P6
      - A clean ``make signoff`` takes about seven hours, most of it in the
        cluster's detailed routing (2 h 44 min for eleven passes).
@@ -299,4 +306,9 @@ step, the row says so.
        rises from about 3.6 to 4.4 mV, below the lanes' 8.7 mV.
      - Run cluster-route-6: 25 markers after eleven passes against 322,
        and 63 in its control pdnA, whose setup repair aimed at 100 ps.
-       Static IR drop 1.24% on VDD, as before.
+       Static IR drop 1.24% on VDD, as before. The routed ECO stage left 3
+       markers, M3 wires across two-cut VSS pads, and routing those nets
+       anew from their guides put one back on the same pad. The ECO stage
+       now drops the stack under each such short, and on cluster-route-6
+       routing and lvs then passed with IR drop unchanged
+       (cluster-stacks-1).
