@@ -209,7 +209,8 @@ step, the row says so.
        LVS shorts against 29, one slew miss against 139, and setup +71.3 ps
        against -21.7 ps. The markers left stood in the bands of u_lane2 and
        u_lane6 and at the centre, and row P8 gives their cause. Run
-       cluster-route-6: 25 markers and 3 LVS shorts. Not closed.
+       cluster-route-6: 25 markers and 3 LVS shorts. Run cluster-route-7: no
+       marker and LVS clean after the routed ECO stage, drc not yet ended.
    * - P2
      - A hold margin of 15 ps took 4,793 hold buffers, because hold fell by
        up to 18 ps between global routes and sign-off. Most of that loss is
@@ -275,7 +276,10 @@ step, the row says so.
        cluster-route-7 the top's B0 patch, mapped onto the new spares,
        costs 16.4 ps on the arbitration path (+130.0 to +113.6 ps on
        Steiner estimates), against about 100 ps in cluster-b0-eco-1.
-       B0_ROUTED
+       Routed on cluster-route-7 (cluster-b0-eco-2), the patch keeps setup
+       at +36.0 ps at SS and costs 39.1 ps on the arbitration path. Pending
+       for one reset pin over the slew limit and 6 LVS shorts from the held
+       route.
    * - P6
      - A clean ``make signoff`` takes about seven hours, most of it in the
        cluster's detailed routing (2 h 44 min for eleven passes).
@@ -284,7 +288,9 @@ step, the row says so.
        synthesis to GDS in 3 h 12 min on seven threads, 2 h 6 min of it in
        detailed routing, beside another run.
      - Pending: no clean ``make signoff`` has been timed since
-       cluster-route-4.
+       cluster-route-4. Cluster-route-7's flow took 4 h 40 min on ten
+       threads, and its last detailed-routing pass spent 59.7 minutes on
+       one thread in one tile.
    * - P7
      - The crossing list has not run in a full sign-off, one spare clock pin
        reads 61.2 ps of slew at TT, and slew misses remain after routing.

@@ -13,11 +13,12 @@ Status
 ------
 
 No cluster database is signed off yet. The lane is signed off at A0 (run
-lane-route-3). The newest routed cluster, run cluster-route-5, passes setup
-and hold in every mode and corner and fails sign-off on routing markers, four
-LVS shorts, one slew pin and one spare clock pin. Every figure below names
-the run it comes from, and you must take the views again from the database
-that sign-off passes. B0 has no layout yet, so only A0's views exist.
+lane-route-3) and at B0 (flow/lane_b0). The newest routed cluster, run
+cluster-route-7, passes every sign-off group that has run on it, routing,
+lvs, setup and hold in every mode and corner among them, but its drc group
+and the benches had not ended in one sign-off run. Every figure below names
+the run it comes from, and you must take the cluster's views again from the
+database that sign-off passes.
 
 Views
 -----
@@ -47,8 +48,9 @@ routed ECO stage, and the SPEF files and figures from the sign-off runs in
        as a number
    * - ``spares.csv``
      - Every spare cell with its master, place and state (free or used)
-   * - ``scan_chains.rpt`` (cluster)
-     - Each chain's ports, length, inversion and last flop
+   * - ``scan_chains.rpt``
+     - Each chain's ports, length, inversion and last flop, and for the
+       lane also the shift clock and the ports that hold shift mode
    * - ``power.md``
      - Power, IR drop and the clocks' mean insertion from the sign-off report
 
@@ -64,7 +66,13 @@ timing. The cluster's own input checks are the scalar checks that
 The constraints are written by ``write_sdc`` from the design's own netlist,
 so each port budget stands as a delay against one register's clock pin
 (``-reference_pin``), the register whose arrival lies closest to the mean
-arrival of its clock. They source no file.
+arrival of its clock. They source no file. ``write_sdc`` leaves out derates
+on library cells, so the writer adds the lane's 10% derate on the SRAMs,
+which have only a typical view, at the end of the lane's files.
+
+The lane's small views stand committed in ``handoff/a0/lane``, and the
+lane's sign-off checks them against a rebuild (``make handoff-lane-views``).
+The cluster's follow once a cluster database is signed off.
 
 Interface budgets
 -----------------
@@ -135,23 +143,26 @@ run unchanged on A0 and B0.
 Building and signing off
 ------------------------
 
-You build and sign off A0 with ``make signoff`` from an empty build folder.
-It builds the lane, writes its views, builds the cluster, runs ``signoff``
-on both levels and then the project's own checks. ``make handoff`` then
-writes the views. B0 is a metal-only change on A0's signed-off layout, made
-by scripted ECO stages whose patches stand in ``eco/b0``. Its layout stages
-and its sign-off are not in the build yet.
+You build and sign off both revisions with ``make -j3 signoff`` from an
+empty build folder. It builds the lane, writes its views, builds the
+cluster, and runs ``signoff`` on the A0 lane and cluster. B0 is a
+metal-only change on A0's layout, made by scripted ECO stages from the
+patches in ``eco/b0``: ``make signoff`` builds the B0 lane master from the
+routed A0 lane, then the B0 cluster from the routed A0 cluster with the B0
+lane inside, and signs both off (signoff/lane_b0.toml and
+signoff/cluster_b0.toml). The project's own checks come last, with flat
+timing of both revisions. ``make handoff`` then writes A0's views. B0's
+are to be written by the same targets with ``HANDOFF_REVISION=b0`` and the
+B0 databases, which has not been run.
 
 What is open
 ------------
 
-- The cluster is not signed off. Routing markers and LVS shorts from the
-  crossbar's select bands remain in cluster-route-5, as does one slew pin
-  and one spare clock pin. The B0 arbitration reserve is 71.3 ps against
-  100.
-- B0 has no layout, so no B0 views exist and the spare list after B0 is
-  not known. After A0 the cluster has 872 free spares among 39,543
-  instances (2.21%) in cluster-route-5.
+- The cluster is not signed off, and its views are not committed.
+- The top's B0 change keeps setup on cluster-route-7 (+36.0 ps at SS) but
+  fails on one reset pin's slew and 6 LVS shorts, so no B0 cluster view
+  exists. After A0 the cluster has 875 free spares among 38,635 instances
+  (2.26%) in cluster-route-7, and 850 (2.20%) after the B0 trial.
 - The cluster's timing models keep scalar input checks, without the
   derated tables that the lane's views have.
 - The constraints are written at the slow corner only.

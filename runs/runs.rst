@@ -262,3 +262,33 @@ in um\ :sup:`2`.
      - 3 routing markers, 1 LVS short (base 25 and 3), base drc pass
      - 5,468 (die 104,632)
      - cluster-route-6
+   * - cluster-stacks-1
+     - cluster
+     - cluster-route-6's ECO variant with three supply stacks dropped, every layout group passes without the RTL benches
+     - +110.3
+     - 0
+     - +7.7 at FF
+     - 0 (global route)
+     - 0 routing markers, LVS clean, drc pass
+     - 5,468 (die 104,632)
+     - cluster-stacks-1
+   * - cluster-route-7
+     - cluster
+     - GDS and routed ECO with B0 spares, every group that ran passes, drc and the RTL benches not in the same run
+     - +102.9 (base +93.4 in the flow's report)
+     - 0
+     - +1.5 at FF
+     - 0 (global route)
+     - 0 routing markers, LVS clean (base 64 markers)
+     - 5,475 (die 104,632)
+     - cluster-route-7
+   * - cluster-b0-eco-2
+     - cluster B0
+     - metal-only ECO on cluster-route-7, ``SIGNOFF FAIL`` on electrical and lvs without drc and the RTL benches
+     - +36.0 (arbitration +63.8, flow's report)
+     - 0
+     - +1.5 at FF (flow's report)
+     -
+     - 6 LVS shorts from 18 held-route markers
+     - 5,475 (die 104,632)
+     - cluster-b0-eco-2

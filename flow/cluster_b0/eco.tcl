@@ -206,21 +206,32 @@ if { $grant eq "" || $reset_root eq "" || [$reset_root getName] ne "core_rst_n" 
   fail "[$credit_gate getName] does not read head_granted\[$dma\] and core_rst_n"
 }
 set dma_head [dict get $head_registers $dma]
-set reset ""
-set reset_distance 0
+set reset_taps {}
 foreach net [$block getNets] {
-  if { [$net getSigType] ne "SIGNAL" || [buffer_root $net] ne $reset_root } {
-    continue
-  }
-  set distance [distance [[driver_of $net] getInst] $dma_head]
-  if { $reset eq "" || $distance < $reset_distance } {
-    set reset $net
-    set reset_distance $distance
+  if { [$net getSigType] eq "SIGNAL" && [buffer_root $net] eq $reset_root } {
+    lappend reset_taps $net
   }
 }
+
+# Take the reset tap whose buffer lies nearest a cell
+# Each force copy takes its own tap. One tap for all four copies put 332 ps
+# of slew on the farthest copy's pin in cluster-b0-eco-2.
+proc nearest_reset { inst } {
+  set best ""
+  set best_distance 0
+  foreach net $::reset_taps {
+    set distance [distance [[driver_of $net] getInst] $inst]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  puts [format "B0 ECO: reset tap %s, driven at %.2f um from %s" [$best getName] $best_distance [$inst getName]]
+  return $best
+}
+set reset [nearest_reset $dma_head]
 puts [format "B0 ECO: head_granted\[%d\] is %s, driven at %.2f um from the DMA head" $dma [$grant getName] \
   [distance [[driver_of $grant] getInst] $dma_head]]
-puts [format "B0 ECO: reset is %s, driven at %.2f um from the DMA head" [$reset getName] $reset_distance]
 
 # Remember every cell's master and place
 set cells_before [dict create]
@@ -421,7 +432,7 @@ connect $count_high D $count_high_next
 foreach pair {{0 1} {2 3} {4 5} {6 7}} {
   set force_gate [lindex [dict get $forces [lindex $pair 0]] 1]
   connect $force_gate A $lost
-  connect $force_gate B $reset
+  connect $force_gate B [nearest_reset $force_gate]
   connect $force_gate C $count_three
 }
 

@@ -17,29 +17,30 @@ in both modes at SS, TT and FF on the lane of run `lane-route-3` after its
 routed ECO (RTL frozen at commit cdf327b), and passed again when `make
 signoff` rebuilt it from a clean build folder in run `cluster-route-4`.
 
-The cluster top is not signed off, so neither is the design as a whole. In
-run `cluster-route-6` the spine's supply stacks have two cuts instead of
-seven, because the seven-cut stacks' pads on M3 walled off the tracks under
-every strap and caused 283 of `cluster-route-5`'s 322 routing markers, and
-every setup repair aims at 130 ps. Detailed routing left 25 markers, and the
-routed ECO stage, now the flow's last stage, took them to 3 and the
-arbitration path to +110.3 ps, which keeps the B0 reserve of 100 ps. The
-three markers left are M3 shorts to VSS at two-cut stacks in the bands of
-u_lane2 and u_lane6, so sign-off still fails on routing and lvs. Every other
-group that ran passed, and the project's target check passes in full. The
-open items stand in signoff/pending.
+The cluster top is not signed off yet, so neither is the design as a whole.
+Run `cluster-route-7` rebuilt it from synthesis with A0's spares placed for
+the top's B0 change and with the routed ECO stage as its last stage, which
+now drops the supply stack under each signal short that detailed routing
+leaves (run `cluster-stacks-1`). On its ECO variant, sign-off passed every
+group that ran: routing with no marker, lvs, setup at +102.9 ps at SS, hold at
++1.5 ps at FF, electrical, clocks, crossings and IR drop of 1.24%. The
+project's target check passes with the B0 reserve at +102.9 ps, and the scan
+shift simulation passes. Its drc group and the benches, coverage and mutants
+had not finished in one sign-off run with `--record` when this was written,
+so the cluster is not signed off. The open items stand in signoff/pending.
 
 The B0 revision is specified and its RTL and bench changes stand as patches
 in eco/b0 on a copy of the frozen sources. Its benches pass, and its two new
 runs fail on A0 as they should. The B0 lane is built as a metal-only ECO on
-the routed A0 lane (runs `lane-b0-eco-1` and `lane-b0-eco-2`, flow/lane_b0):
-two spares of the stall cluster carry the new compare, 8 nets are rerouted
-from A0's own pin vias with every other net held, and frozen, routing, lvs,
-equiv, slack and drc pass. The top's B0 change, tried as an ECO on
-`cluster-route-5` (run `cluster-b0-eco-1`, flow/cluster_b0), proves equal to
-the B0 RTL but leaves setup at -30.0 ps, because each lane's request needs
-two x1 spares. A0's spares beside the queue heads have to change before A0 is
-final.
+the routed A0 lane (flow/lane_b0) and passes every sign-off group with
+`--record`, so its figures stand in runs/signoff.csv. The top's B0 change
+takes one OR2 a lane and a force flop with its own next-state gate beside
+each pair of lanes from A0's new spares. On the placed cluster of
+`cluster-route-7` it cost 16.4 ps on the arbitration path, against about
+100 ps on the old spares (`cluster-b0-eco-1`). Its routed trial on
+`cluster-route-7` (`cluster-b0-eco-2`) passes equiv, frozen and setup at
++36.0 ps, but one reset pin misses the slew limit and the held route leaves
+6 LVS shorts.
 
 ![Routed lane, coloured by unit](runs/lane_routed.png)
 
@@ -47,40 +48,39 @@ The routed lane above (run `lane-route-3`, one colour per unit, fill and tap
 cells left out) shows the three SRAMs on the north edge, the banks' port
 registers and the queues along the south edge where every port lies, and the
 execute sequencer with its datapath (purple) in the middle.
-runs/cluster-route-6_routed.png shows the routed cluster of run
-`cluster-route-6` by unit, with the select bands in front of the lanes, and
-runs/cluster-route-6_routing.png and runs/cluster-route-6_density.png its
+runs/cluster-route-7_routed.png shows the routed cluster of run
+`cluster-route-7` by unit, with the select bands in front of the lanes, and
+runs/cluster-route-7_routing.png and runs/cluster-route-7_density.png its
 routing demand and cell density on global routes.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster +110.3 ps func setup at SS, +653.1 ps shift setup, +7.7 ps hold at FF, after extraction, with derated lane views. Flat timing passes every mode and corner on the base of the same run (+46.7 ps setup at SS, +3.6 ps hold at FF) | `lane-route-3`, `cluster-route-6` |
-| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration +110.3 ps on the extracted top after the routed ECO (+85.7 ps flat on the base, before the ECO). The top's B0 trial on `cluster-route-5` left setup at -30.0 ps (miss). Stall +290.2 ps on the B0 lane | `cluster-route-6`, `cluster-b0-eco-1`, `lane-b0-eco-2` |
+| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster +102.9 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, after extraction, with derated lane views. Flat timing passes at SS and FF in both modes (+46.7 ps setup at SS, +1.4 ps hold at FF); its TT runs had not ended | `lane-route-3`, `cluster-route-7` |
+| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration +102.9 ps on the extracted A0 top and +103.7 ps flat. The top's routed B0 trial keeps setup at +36.0 ps at SS but fails electrical and lvs (miss). Stall +290.2 ps on the B0 lane | `cluster-route-7`, `cluster-b0-eco-2`, `lane-b0-eco-2` |
 | Complex MACs per lane per cycle at least 0.98 | 0.995 (8,192 MACs per lane) | cluster bench, workload |
 | Granted accesses per cycle at least LANES - 1 | 7.964 of 8 | cluster bench, workload |
-| SLVT at most 25% of cells per level | Lane 0.8% routed, cluster 1.2% routed | `lane-route-3`, `cluster-route-6` |
+| SLVT at most 25% of cells per level | Lane 0.8% routed, cluster 1.3% routed | `lane-route-3`, `cluster-route-7` |
 | Partition utilization 52%, outline 1.5:1 | 52.2% routed, 115.83 x 77.22 um | `lane-route-3` |
-| Channels between partitions at most 10 um | 5.56 um | `cluster-route-6` |
-| 24 SRAMs placed | 24, three in each of the eight lanes | `cluster-route-6` |
+| Channels between partitions at most 10 um | 5.56 um | `cluster-route-7` |
+| 24 SRAMs placed | 24, three in each of the eight lanes | `cluster-route-7` |
 | Pin sides and order | Every lane port on the spine edge and every cluster port on the west edge, in the plan's group order, and 36 of 36 lane buses in one ascending run | `lane-route-3`, `cluster-route-4` |
-| Spares at least 2% of routed instances | Lane 518 of 23,503 (2.20%), top 872 of 38,570 (2.26%), both routed | `lane-route-3`, `cluster-route-6` |
-| Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster 9 chains, 38,575 scan flops, pass | `cluster-route-4` |
-| Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV). Cluster 1.24% (8.7 mV) on VDD | `lane-route-3`, `cluster-route-6` |
+| Spares at least 2% of routed instances | Lane 518 of 23,503 (2.20%), top 875 of 38,635 (2.26%), both routed, before B0 | `lane-route-3`, `cluster-route-7` |
+| Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster 9 chains, 38,584 scan flops, pass | `cluster-route-4`, `cluster-route-7` |
+| Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV). Cluster 1.24% (8.7 mV) on VDD | `lane-route-3`, `cluster-route-7` |
 | Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
-| DRC and LVS | Lane clean. Cluster LVS finds 1 short, from 3 routing markers left at supply stacks in the bands of u_lane2 and u_lane6 (miss). The cluster's drc group passes on the base of the same run in the 216 of 1,078 windows it sampled, and has not run on the ECO variant | `lane-route-3`, `cluster-route-6` |
+| DRC and LVS | Lane clean. Cluster LVS clean and no routing marker. The cluster's drc group passed on `cluster-stacks-1` and had not finished on `cluster-route-7` when this was written | `lane-route-3`, `cluster-stacks-1`, `cluster-route-7` |
 
 Run `cluster-route-4` rebuilt both levels with `make -j2 signoff` from
 commit 4014bda. Its lane repeated the figures of `lane-route-3`, whose record
 landed in commit 38c48e2, and the cluster's crossings were listed after the
 run, in commit 9986212.
 
-Run `cluster-route-6` ran the cluster flow of commit 9b8d43d, with the setup
-repair margin of 130 ps that commit 215399c made the default, on the lane of
-`lane-route-3`, followed by the routed ECO stage of commit 215399c. Its cluster
-figures are those of the ECO variant, except where the table names the base.
-The scan shift simulation did not run on it, so the scan row keeps the
-figures of `cluster-route-4`, although the flow's own scan trace passed on
-both variants. Its drc group ran only on the base.
+Run `cluster-route-7` ran the cluster flow of commit 4213fd4 with the
+routed ECO stage of commit 41e9a24, on ten threads from a worktree, on the
+lane of `lane-route-3`, and its cluster figures are those of the ECO variant.
+It is not a clean `make signoff`. Run `cluster-stacks-1` is cluster-route-6's
+ECO variant with its three shorted supply stacks dropped, on which every
+sign-off group that judges the layout passed, drc included.
 
 The cells of the first synthesis are 21,456 for a lane and 27,833 for the top,
 so eight lanes come to about 199,500 cells against the estimate of 218,000.
@@ -103,9 +103,9 @@ the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make check` | The test command that CI runs: model tests, unit benches at A0 and at B0, both benches with mutants through `signoff` at A0, the lane flow through placement with its floorplan and constraint checks, the tests of the scan simulation and of the target and flat timing checks, and `signoff --early` on each level |
-| `make signoff` | Builds the lane and the cluster to GDS, writes the lane's views for the cluster, runs `signoff run` on the lane and then on the cluster (modes `func` and `shift` at SS, TT and FF), then the project's own checks below. With `make -j2 signoff` the lane's sign-off runs beside the cluster's build, and `SIGNOFF_RECORD=--record` writes both levels' figures to runs/signoff.csv. A clean run took about seven hours in `cluster-route-4` and has not been timed since |
+| `make signoff` | Builds the lane and the cluster to GDS, writes the lane's views for the cluster, runs `signoff run` on the A0 lane and cluster (modes `func` and `shift` at SS, TT and FF), builds the B0 lane and the B0 cluster as metal-only ECOs on them and signs those off, then runs the project's own checks below. With `make -j3 signoff` the lanes' sign-off runs beside the cluster's build, and the B0 cluster beside the A0 cluster's sign-off. `SIGNOFF_RECORD=--record` writes every level's figures to runs/signoff.csv. A clean run has not been timed since `cluster-route-4` (about seven hours), and the cluster's flow alone took 4 h 40 min from synthesis to its routed ECO in `cluster-route-7` |
 | `make lane-final`, `make cluster-final` | Each level's flow to GDS, each ending with its routed ECO stage. Each lane stage runs again only when its inputs' content changes |
-| `make handoff` | Writes the hand-off views of both levels into build/handoff/a0 (doc/handoff.rst): GDS, LEF, Liberty at SS, TT and FF, the final netlist, sign-off's SPEF per corner, each mode's constraints with numeric budgets, the spare list, the scan chains and a power, IR and clock insertion summary. It takes the final databases and the sign-off runs of build/ |
+| `make handoff` | Writes the hand-off views of both levels into build/handoff/a0 (doc/handoff.rst), whose small lane views stand committed in handoff/a0/lane (`make handoff-lane-views`): GDS, LEF, Liberty at SS, TT and FF, the final netlist, sign-off's SPEF per corner, each mode's constraints with numeric budgets, the spare list, the scan chains and a power, IR and clock insertion summary. It takes the final databases and the sign-off runs of build/ |
 | `make pictures` | Draws a level's layout picture and its maps of routing demand and cell density on global routes into runs/ (`PICTURE_RESULTS`, `PICTURE_NAME`). The pictures in runs/ come from it |
 | `make project-checks` | The four-state reset simulation, the scan shift simulation through every chain of both levels, the target checks of both levels and the flat timing, which `signoff` does not measure |
 | `make b0-source` | Copies rtl/, tb/ and tests/unit/ to build/b0/ and applies the B0 patches of eco/b0 there (eco/b0/README.md) |
