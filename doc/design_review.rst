@@ -210,7 +210,8 @@ step, the row says so.
        against -21.7 ps. The markers left stood in the bands of u_lane2 and
        u_lane6 and at the centre, and row P8 gives their cause. Run
        cluster-route-6: 25 markers and 3 LVS shorts. Run cluster-route-7: no
-       marker and LVS clean after the routed ECO stage, drc not yet ended.
+       marker, LVS clean and drc passed after the routed ECO stage. Closed
+       for the layout, pending the cluster's sign-off in one run.
    * - P2
      - A hold margin of 15 ps took 4,793 hold buffers, because hold fell by
        up to 18 ps between global routes and sign-off. Most of that loss is

@@ -15,8 +15,8 @@ Status
 No cluster database is signed off yet. The lane is signed off at A0 (run
 lane-route-3) and at B0 (flow/lane_b0). The newest routed cluster, run
 cluster-route-7, passes every sign-off group that has run on it, routing,
-lvs, setup and hold in every mode and corner among them, but its drc group
-and the benches had not ended in one sign-off run. Every figure below names
+lvs, drc, setup and hold in every mode and corner among them, but not
+all of them in one sign-off run with the benches. Every figure below names
 the run it comes from, and you must take the cluster's views again from the
 database that sign-off passes.
 

@@ -109,13 +109,16 @@ From ``scripts/check_targets.py cluster`` and ``scripts/scan_shift_sim.py``::
     check_targets cluster: PASS
     SCAN SHIFT PASS: vpu_cluster, 9 chains, 38584 scan flops shifted 9631 cycles, 622 s
 
-``scripts/flat_timing.tcl`` with this run's sign-off extraction, at SS and
-FF when this was written (the two TT runs had not ended)::
+``scripts/flat_timing.tcl`` with this run's sign-off extraction passed all
+six runs::
 
     flat_timing func slow: PASS (setup WNS 46.7 ps, TNS 0.0 ps, hold 19.3 ps, TNS 0.0 ps)
     flat_timing shift slow: PASS (setup WNS 922.2 ps, TNS 0.0 ps, hold 19.6 ps, TNS 0.0 ps)
     flat_timing func fast: PASS (setup WNS 335.2 ps, TNS 0.0 ps, hold 1.4 ps, TNS 0.0 ps)
     flat_timing shift fast: PASS (setup WNS 1012.5 ps, TNS 0.0 ps, hold 1.4 ps, TNS 0.0 ps)
+    flat_timing func typical: PASS (setup WNS 287.0 ps, TNS 0.0 ps, hold 9.6 ps, TNS 0.0 ps)
+    flat_timing shift typical: PASS (setup WNS 980.6 ps, TNS 0.0 ps, hold 9.6 ps, TNS 0.0 ps)
+    flat_timing: PASS
 
 The worst flat path through a lane pin at SS is +103.7 ps, into
 ``u_lane5/u_bank0/access_wdata[6]``, so the B0 reserve holds flat too.
@@ -154,8 +157,12 @@ The worst flat path through a lane pin at SS is +103.7 ps, into
 What failed or went unchecked
 -----------------------------
 
-The drc group ran apart on five threads and had not ended when this record
-was written. The benches, coverage and mutants were not in the same
+The drc group ran apart on five threads and passed::
+
+    PASS  drc          3 of 3 items passed, 4902 s
+        note: the deck ran on 216 of the die's 1078 windows; --seed draws others
+
+The benches, coverage and mutants were not in the same
 sign-off run and no run used ``--record``, so the cluster is not signed
 off; they passed on their own on the same RTL (bench 16 of 16, coverage 3
 of 3, mutants 2 of 2 items, with the two listed survivors). The routed B0

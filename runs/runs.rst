@@ -274,12 +274,12 @@ in um\ :sup:`2`.
      - cluster-stacks-1
    * - cluster-route-7
      - cluster
-     - GDS and routed ECO with B0 spares, every group that ran passes, drc and the RTL benches not in the same run
+     - GDS and routed ECO with B0 spares, every layout group passes, drc in a run of its own, the RTL benches not in the same run
      - +102.9 (base +93.4 in the flow's report)
      - 0
      - +1.5 at FF
      - 0 (global route)
-     - 0 routing markers, LVS clean (base 64 markers)
+     - 0 routing markers, LVS clean, drc pass (base 64 markers)
      - 5,475 (die 104,632)
      - cluster-route-7
    * - cluster-b0-eco-2

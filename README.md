@@ -25,9 +25,10 @@ leaves (run `cluster-stacks-1`). On its ECO variant, sign-off passed every
 group that ran: routing with no marker, lvs, setup at +102.9 ps at SS, hold at
 +1.5 ps at FF, electrical, clocks, crossings and IR drop of 1.24%. The
 project's target check passes with the B0 reserve at +102.9 ps, and the scan
-shift simulation passes. Its drc group and the benches, coverage and mutants
-had not finished in one sign-off run with `--record` when this was written,
-so the cluster is not signed off. The open items stand in signoff/pending.
+shift simulation passes. Its drc group passed in a run of its own, and the benches, coverage and
+mutants passed on their own on the same RTL. No single sign-off run has held
+every group with `--record`, and no clean `make signoff` has built this
+cluster, so it is not signed off. The open items stand in signoff/pending.
 
 The B0 revision is specified and its RTL and bench changes stand as patches
 in eco/b0 on a copy of the frozen sources. Its benches pass, and its two new
@@ -55,7 +56,7 @@ routing demand and cell density on global routes.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster +102.9 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, after extraction, with derated lane views. Flat timing passes at SS and FF in both modes (+46.7 ps setup at SS, +1.4 ps hold at FF); its TT runs had not ended | `lane-route-3`, `cluster-route-7` |
+| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster +102.9 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, after extraction, with derated lane views. Flat timing passes every mode and corner (+46.7 ps setup at SS, +1.4 ps hold at FF) | `lane-route-3`, `cluster-route-7` |
 | B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration +102.9 ps on the extracted A0 top and +103.7 ps flat. The top's routed B0 trial keeps setup at +36.0 ps at SS but fails electrical and lvs (miss). Stall +290.2 ps on the B0 lane | `cluster-route-7`, `cluster-b0-eco-2`, `lane-b0-eco-2` |
 | Complex MACs per lane per cycle at least 0.98 | 0.995 (8,192 MACs per lane) | cluster bench, workload |
 | Granted accesses per cycle at least LANES - 1 | 7.964 of 8 | cluster bench, workload |
@@ -68,7 +69,7 @@ routing demand and cell density on global routes.
 | Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster 9 chains, 38,584 scan flops, pass | `cluster-route-4`, `cluster-route-7` |
 | Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV). Cluster 1.24% (8.7 mV) on VDD | `lane-route-3`, `cluster-route-7` |
 | Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
-| DRC and LVS | Lane clean. Cluster LVS clean and no routing marker. The cluster's drc group passed on `cluster-stacks-1` and had not finished on `cluster-route-7` when this was written | `lane-route-3`, `cluster-stacks-1`, `cluster-route-7` |
+| DRC and LVS | Lane clean. Cluster LVS clean and no routing marker. The cluster's drc group passed on both, in the 216 of 1,078 windows it samples | `lane-route-3`, `cluster-stacks-1`, `cluster-route-7` |
 
 Run `cluster-route-4` rebuilt both levels with `make -j2 signoff` from
 commit 4014bda. Its lane repeated the figures of `lane-route-3`, whose record
