@@ -33,7 +33,7 @@ for round in $(seq 1 "$rounds"); do
   echo "Route rounds: held route, round $round of $rounds"
   # Keep the best round so far if a later round fails
   # A keep-out can leave a touched net no way to its pins.
-  if ! openroad -no_splash -no_init -threads "$threads" -python -exit "$lane_flow/route_held.py" 2>&1 \
+  if ! ROUTE_HELD_THREADS=$threads openroad -no_splash -no_init -threads "$threads" -python -exit "$lane_flow/route_held.py" 2>&1 \
     | tee "$LOG_DIR/5_5_route_held_$round.log"; then
     if [ "$round" -eq 1 ]; then
       exit 1

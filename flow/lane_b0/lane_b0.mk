@@ -65,7 +65,7 @@ lane-b0-eco-run:
 	$(LANE_B0_ORFS) FLOW_VARIANT=b0 vars
 	$(LANE_B0_RUN) openroad -no_splash -no_init -threads $(LANE_B0_CORES) -exit $(LANE_B0_DIR)/eco.tcl 2>&1 \
 	  | tee $(LANE_B0_LOGS)/5_4_eco.log"
-	$(LANE_B0_RUN) openroad -no_splash -no_init -threads $(LANE_B0_CORES) -python -exit $(LANE_B0_DIR)/route_held.py 2>&1 \
+	$(LANE_B0_RUN) ROUTE_HELD_THREADS=$(LANE_B0_CORES) openroad -no_splash -no_init -threads $(LANE_B0_CORES) -python -exit $(LANE_B0_DIR)/route_held.py 2>&1 \
 	  | tee $(LANE_B0_LOGS)/5_5_route_held.log"
 	$(LANE_B0_RUN) openroad -no_splash -no_init -threads $(LANE_B0_CORES) -python -exit $(LANE_B0_DIR)/splice.py 2>&1 \
 	  | tee $(LANE_B0_LOGS)/5_6_splice.log"

@@ -54,25 +54,53 @@ def pin_boxes(iterm, layer_name):
     return boxes
 
 
-# Read the patched lane from its DEF
-# The router can't be told to keep a net's wires, so every net but the
-# touched ones becomes a special net with its wires as fixed shapes. Doing
-# that on the .odb crashes the router, so this runs in a scratch session.
+# Read the patched lane from its DEF, with every other net's wiring FIXED
+# The router keeps a net whose wiring is FIXED and checks every rule against
+# it. Held as special shapes, as before run cluster-b0-eco-7, the A0 wires
+# got no corner-spacing check, and the splice of cluster-b0-eco-5 kept 19
+# such misses. The DEF is rewritten because the router reads the type of
+# each wire path, which dbNet.setWireType leaves alone.
+with open(f"{results}/5_4_eco_nets.txt") as names:
+    touched = [name.strip() for name in names if name.strip()]
+touched_plain = {plain(name) for name in touched}
+held = 0
+net_name = None
+in_nets = False
+with open(f"{results}/5_4_eco_patched.def") as source, open(f"{results}/5_5_held.def", "w") as held_def:
+    for line in source:
+        if line.startswith("NETS "):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            in_nets = False
+        elif in_nets:
+            text = line.lstrip()
+            if text.startswith("- "):
+                net_name = plain(text[2:].split()[0])
+            elif text.startswith("+ ROUTED") and net_name not in touched_plain:
+                line = line.replace("+ ROUTED", "+ FIXED", 1)
+                held += 1
+        held_def.write(line)
+
 tech = Tech()
 tech.readLef(os.environ["TECH_LEF"])
 tech.readLef(os.environ["SC_LEF"])
 for lef in os.environ["ADDITIONAL_LEFS"].split():
     tech.readLef(lef)
 design = Design(tech)
-design.readDef(f"{results}/5_4_eco_patched.def")
+design.readDef(f"{results}/5_5_held.def")
 block = design.getBlock()
 db_tech = block.getTech()
-
-with open(f"{results}/5_4_eco_nets.txt") as names:
-    touched = [name.strip() for name in names if name.strip()]
 for name in touched:
     if block.findNet(name) is None:
         fail(f"no net {name} in the patched DEF")
+print(f"Held route: {held} nets held with FIXED wiring", flush=True)
+
+# Pin the router's threads
+# A session made here starts with one thread, whatever openroad was given.
+threads = os.environ.get("ROUTE_HELD_THREADS", "")
+if not threads.isdigit():
+    fail("ROUTE_HELD_THREADS is not set to a thread count")
+design.evalTclString(f"set_thread_count {threads}")
 print(f"Held route: {len(touched)} nets to route", flush=True)
 
 # Collect A0's pin access on the touched nets
@@ -281,6 +309,122 @@ if crowded:
               f"{'now' if turned else 'stay'} {gap} apart end to end"
               f"{'' if gap >= end_to_end else ', below the spacing'}", flush=True)
 
+# Keep each pad's corners off other nets' M2
+# The router checks nothing between a landing and a held wire, since both
+# are fixed, so a patch that ends beside another net's M2 on the next track
+# broke M2's corner spacing (LEF58_CORNERSPACING 0.02) in run
+# cluster-b0-eco-7, where A0's metal had run on past that corner. Such a pad
+# takes the first patch choice that comes within the spacing of no other
+# net's M2, held or landing.
+corner_spacing = round(0.020 * block.getDbUnitsPerMicron())
+reach = 10 * m2.getPitch()
+region = (min(entry[4] for entry in planned if entry[6] != "-") - reach,
+          min(entry[5] for entry in planned if entry[6] != "-") - reach,
+          max(entry[4] for entry in planned if entry[6] != "-") + reach,
+          max(entry[5] for entry in planned if entry[6] != "-") + reach) if any(
+    entry[6] != "-" for entry in planned) else None
+
+
+def m2_boxes(net):
+    # Collect a net's M2 wires, via pads and patches
+    boxes = []
+    for shape, point in wire_shapes(net):
+        if shape.isVia():
+            for box in shape_via(shape).getBoxes():
+                if box.getTechLayer() == m2:
+                    boxes.append((box.xMin() + point.x(), box.yMin() + point.y(),
+                                  box.xMax() + point.x(), box.yMax() + point.y()))
+        elif shape.getTechLayer() == m2:
+            boxes.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    wire = net.getWire()
+    layer = x = y = None
+    for index in range(wire.length() if wire else 0):
+        opcode = wire.getOpcode(index) & 0x1F
+        if opcode == 0:
+            layer = wire.getData(index)
+        elif opcode == 4:
+            x = wire.getData(index)
+        elif opcode == 5:
+            y = wire.getData(index)
+        elif opcode == 14 and layer == m2.getId():
+            left, bottom, right, top = (wire.getData(index + offset) for offset in range(4))
+            boxes.append((x + left, y + bottom, x + right, y + top))
+    return boxes
+
+
+def pad_box(entry, patches):
+    # Merge a pad and its patches, which share one M2 track
+    boxes = ([box[1:] for box in entry[2]]
+             + [(entry[4] + left, entry[5] - half_width, entry[4] + right, entry[5] + half_width)
+                for left, right in patches])
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def corner_clash(pad, nets):
+    # Find another net's convex corner diagonal to the pad within the spacing
+    # A box's corner that another box of its net runs on past is no corner
+    # of the net's metal, so it is skipped.
+    x1, y1, x2, y2 = pad
+    for name, boxes in nets:
+        for ox1, oy1, ox2, oy2 in boxes:
+            dx = max(ox1 - x2, x1 - ox2)
+            dy = max(oy1 - y2, y1 - oy2)
+            if not (0 <= dx < corner_spacing and 0 <= dy < corner_spacing):
+                continue
+            corner_x, step_x = (ox2, 1) if ox2 <= x1 else (ox1, -1)
+            corner_y, step_y = (oy2, 1) if oy2 <= y1 else (oy1, -1)
+            runs_on = any(bx1 <= corner_x + step_x <= bx2 and by1 <= corner_y - step_y <= by2
+                          or bx1 <= corner_x - step_x <= bx2 and by1 <= corner_y + step_y <= by2
+                          for bx1, by1, bx2, by2 in boxes if (bx1, by1, bx2, by2) != (ox1, oy1, ox2, oy2))
+            if not runs_on:
+                return f"{name} at {corner_x} {corner_y}"
+    return None
+
+
+def track_gap(pad, nets):
+    # Measure the pad's gap to other nets' M2 on its own track
+    x1, y1, x2, y2 = pad
+    gaps = [max(ox1 - x2, x1 - ox2) for name, boxes in nets for ox1, oy1, ox2, oy2 in boxes
+            if oy1 < y2 and y1 < oy2]
+    return min(gaps, default=end_to_end)
+
+
+held_near = {}
+if region:
+    for net in block.getNets():
+        if net.isSpecial() or plain(net.getName()) in touched_plain or net.getWire() is None:
+            continue
+        for box in m2_boxes(net):
+            if box[0] < region[2] and region[0] < box[2] and box[1] < region[3] and region[1] < box[3]:
+                held_near.setdefault(net.getName(), []).append(box)
+moved_patches = []
+for entry in planned:
+    if entry[6] == "-":
+        continue
+    window = (entry[4] - reach, entry[5] - reach, entry[4] + reach, entry[5] + reach)
+    near = [(name, [box for box in boxes if box[0] < window[2] and window[0] < box[2]
+                    and box[1] < window[3] and window[1] < box[3]])
+            for name, boxes in held_near.items()]
+    near += [(other[0].getName(), [pad_box(other, other[7])]) for other in planned
+             if other[0].getName() != entry[0].getName() and other[6] != "-"]
+    clash = corner_clash(pad_box(entry, entry[7]), near)
+    if clash is None:
+        continue
+    choices = [[(-patch_reach, 0)], [(0, patch_reach)], [(-patch_reach, 0), (0, patch_reach)]]
+    # Keep a pad's gap along its track, where A0 ran no metal of its own
+    gap = min(track_gap(pad_box(entry, entry[7]), near), end_to_end)
+    fits = [choice for choice in choices if corner_clash(pad_box(entry, choice), near) is None
+            and track_gap(pad_box(entry, choice), near) >= gap]
+    if fits:
+        moved_patches.append(f"{entry[0].getName()} at {entry[4]} {entry[5]} from {clash}")
+        entry[7] = fits[0]
+    else:
+        print(f"Held route: every patch of the pad of {entry[0].getName()} at {entry[4]} {entry[5]} "
+              f"comes within corner spacing of {clash}", flush=True)
+print(f"Held route: {len(moved_patches)} patches moved off other nets' corners"
+      f"{': ' + '; '.join(moved_patches) if moved_patches else ''}", flush=True)
+
 # Make the planned landing cells in order
 for net, key, pins, obstructions, x, y, via_name, patches in planned:
     if via_name != "-":
@@ -341,27 +485,6 @@ if os.path.exists(keepout_path):
             kept_out.append(line.strip())
 print(f"Held route: {len(kept_out)} keep-outs at earlier splice markers, {len(left_out)} left out at landing pads"
       f"{': ' + '; '.join(left_out) if left_out else ''}", flush=True)
-
-# Turn every other signal net into fixed special shapes
-held = 0
-shapes = 0
-for net in block.getNets():
-    if net.isSpecial() or net.getName() in touched or net.getSigType() in ("POWER", "GROUND"):
-        continue
-    wire = net.getWire()
-    if wire is not None:
-        special = odb.dbSWire.create(net, "FIXED")
-        for shape, point in wire_shapes(net):
-            if shape.isVia():
-                odb.dbSBox.create(special, shape_via(shape), point.x(), point.y(), "NONE")
-            else:
-                odb.dbSBox.create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
-            shapes += 1
-        odb.dbWire.destroy(wire)
-    net.setSpecial()
-    held += 1
-print(f"Held route: {held} nets held as {shapes} fixed shapes", flush=True)
 
 # Route the touched nets
 # Congestion is allowed, because the held shapes count against every
