@@ -44,6 +44,17 @@ if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ]; then
   exit 0
 fi
 
+# Leave the stamp alone under make -n
+# Make runs a line that holds $(MAKE) even when asked only to print, so a dry
+# run would otherwise stamp a stage that it never built.
+flags=${MAKEFLAGS:-}
+flags=${flags%% *}
+if [ -n "$flags" ] && [ "${flags#-}" = "$flags" ] && [ "${flags#*n}" != "$flags" ]; then
+  echo "stage $name: would run (make -n)"
+  "$@"
+  exit 0
+fi
+
 # Run it and stamp it
 echo "stage $name: running"
 rm -f "$stamp"
