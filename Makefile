@@ -14,7 +14,7 @@ SIGNOFF_CORES ?= 4
   model cases lane-final lane-views cluster-route cluster-final signoff lane-signoff-status signoff-lane \
   signoff-cluster project-checks four-state scan-lane scan-cluster test-scan targets-lane targets-cluster \
   flat-timing test-scripts pictures signoff-lane-b0 signoff-cluster-b0 lane-b0-signoff-status cluster-signoff-status \
-  cluster-b0-signoff-status project-checks-status flat-timing-b0 handoff handoff-cluster handoff-cluster-views handoff-lane handoff-lane-views \
+  cluster-b0-signoff-status project-checks-status project-b0-checks-status project-b0-checks flat-timing-b0 handoff handoff-cluster handoff-cluster-views handoff-lane handoff-lane-views \
   handoff-cluster-b0 handoff-cluster-b0-views handoff-lane-b0 handoff-lane-b0-views handoff-cluster-write \
   handoff-cluster-large handoff-lane-write handoff-lane-large clean
 
@@ -151,10 +151,10 @@ SIGNOFF_LOGS = $(BUILD)/signoff-logs
 LANE_SIGNOFF_CORES ?= 4
 CLUSTER_SIGNOFF_CORES ?= 6
 SIGNOFF_RECORD ?=
-SIGNOFF_PARTS = lane lane_b0 cluster cluster_b0 project
+SIGNOFF_PARTS = lane lane_b0 cluster cluster_b0 project project_b0
 
 signoff: lane-signoff-status lane-b0-signoff-status cluster-signoff-status cluster-b0-signoff-status \
-  project-checks-status
+  project-checks-status project-b0-checks-status
 	@for part in $(SIGNOFF_PARTS); do \
 	  echo "signoff: $$part exit status $$(cat $(SIGNOFF_LOGS)/$$part.status)"; \
 	done
@@ -179,9 +179,15 @@ cluster-b0-signoff-status: cluster-final lane-b0-signoff-status
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) signoff-cluster-b0; echo $$? > $(SIGNOFF_LOGS)/cluster_b0.status
 
-project-checks-status: cluster-signoff-status lane-signoff-status cluster-b0-signoff-status
+# The A0 checks run beside the B0 cluster's sign-off, and the B0 flat timing
+# after it.
+project-checks-status: cluster-signoff-status lane-signoff-status
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) project-checks; echo $$? > $(SIGNOFF_LOGS)/project.status
+
+project-b0-checks-status: cluster-b0-signoff-status lane-b0-signoff-status
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) project-b0-checks; echo $$? > $(SIGNOFF_LOGS)/project_b0.status
 
 signoff-lane: handoff-lane-views
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -196,7 +202,9 @@ signoff-cluster-b0: handoff-cluster-b0-views
 	signoff run signoff/cluster_b0.toml -j $(CLUSTER_SIGNOFF_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/cluster_b0.log; exit $${PIPESTATUS[0]}
 
 # Measure what sign-off does not
-project-checks: four-state scan-lane scan-cluster targets-lane targets-cluster flat-timing flat-timing-b0
+project-checks: four-state scan-lane scan-cluster targets-lane targets-cluster flat-timing
+
+project-b0-checks: flat-timing-b0
 
 # Hold both levels to the floorplan, SLVT, spare and B0 reserve targets
 targets-lane:

@@ -282,9 +282,12 @@ step, the row says so.
        reset tap for each force copy and the held route in rounds
        (cluster-b0-eco-5), every B0 sign-off group passes but routing and
        drc, setup is +35.0 ps at SS and +35.8 ps flat, and 850 spares
-       (2.20%) stay free. The spares suffice. Pending for 19 corner-spacing
-       misses of the held route, which keep-outs in the next round
-       (cluster-b0-eco-6) did not clear either.
+       (2.20%) stay free. The spares suffice. The held route's 19
+       corner-spacing misses came from holding the A0 wiring as special
+       shapes, against which the router checked no corner spacing. Held as
+       FIXED nets (cluster-b0-eco-7), the B0 cluster routed with no marker
+       that A0 lacks and passed sign-off, with the same 850 spares free.
+       Closed.
    * - P6
      - A clean ``make signoff`` takes about seven hours, most of it in the
        cluster's detailed routing (2 h 44 min for eleven passes).
@@ -299,8 +302,10 @@ step, the row says so.
        machine, the last pass 29.3 of them in the tile where the straps at
        x = 316 to 317 um cross the response select band. Run
        cluster-stacks-2 left those stacks out of the bands and routed clean
-       after pass 9. Pending for both revisions together, whose B0 cluster
-       is not clean yet.
+       after pass 9. Run cluster-b0-eco-7 built and signed off both B0
+       levels on that A0 build, the B0 cluster's held route in two rounds
+       of 14 minutes. Pending until one ``make signoff`` of both revisions
+       has ended within the limit.
    * - P7
      - The crossing list has not run in a full sign-off, one spare clock pin
        reads 61.2 ps of slew at TT, and slew misses remain after routing.

@@ -12,14 +12,13 @@ what is still open.
 Status
 ------
 
-The A0 cluster is signed off. ``signoff run signoff/cluster.toml --record``
-passed every group on the routed ECO variant of run cluster-route-7, in both
-modes at SS, TT and FF, and the lane is signed off at A0 (run lane-route-3)
-and at B0 (run lane-b0-eco-2). The B0 cluster of run cluster-b0-eco-5 is
-not signed off, because 19 of its new wires miss the corner-spacing rule
-against A0 wires. Every figure below names the run it comes from. No clean
-``make signoff`` has built these databases yet, so the open items at the
-end still apply.
+Both revisions are signed off at both levels. ``signoff run
+signoff/cluster.toml --record`` passed every group on the routed ECO
+variant of run cluster-route-7, in both modes at SS, TT and FF, and the
+lane is signed off at A0 (run lane-route-3). Run cluster-b0-eco-7 built the
+B0 lane and the B0 cluster on that A0 build and signed both off. Every
+figure below names the run it comes from. No single clean ``make signoff``
+has built all four databases yet, so the open items at the end still apply.
 
 Views
 -----
@@ -165,11 +164,12 @@ then writes the large views of both revisions into ``build/handoff/a0`` and
 What is open
 ------------
 
-- The B0 cluster misses the corner-spacing rule at 19 places, where the
-  held route's new wires meet A0 wires that its scratch session held as
-  fixed shapes. Its views in ``handoff/b0/cluster`` are therefore not final.
-- No clean ``make signoff`` has built these databases, and one is estimated
-  at about seven hours, against the five and a half that the release needs.
+- No clean ``make signoff`` has built both revisions in one run. Run
+  signoff-clean-1 signed off A0 in 4 h 18 min from an empty build folder.
+  In cluster-b0-eco-7 the B0 lane took 18 minutes, the B0 cluster's ECO
+  stage 34 and its sign-off 30 on twelve threads. In one make, with the B0
+  cluster beside the A0 cluster's sign-off, that comes to about five hours,
+  against the five and a half that the release allows.
 - After A0 the cluster has 875 free spares among 38,635 instances (2.26%),
   and 850 (2.20%) after B0. The lane has 518 (2.20%) and 516 after B0.
 - The cluster's timing models keep scalar input checks, without the

@@ -362,3 +362,23 @@ in um\ :sup:`2`.
      - 14 splice markers and 6 in the scratch session
      - 5,475 (die 104,632)
      - cluster-b0-eco-6
+   * - lane-b0-eco-3
+     - lane B0
+     - metal-only ECO on signoff-clean-1's lane, held route with the A0 wiring FIXED, ``SIGNOFF PASS``
+     - +27.3
+     - 0
+     - +4.0 at FF
+     - 0
+     - 8 nets rerouted, 2 new VIA12 on the spare outputs, clean
+     - 3,500 (die 8,944)
+     - cluster-b0-eco-7
+   * - cluster-b0-eco-7
+     - cluster B0
+     - metal-only ECO on signoff-clean-1's cluster, held route with the A0 wiring FIXED in two rounds, ``SIGNOFF PASS``
+     - +27.1 (+28.0 flat, arbitration +71.2)
+     - 0
+     - +1.5 at FF (+1.4 flat)
+     - 0
+     - 56 nets rerouted, 0 cells added, moved or resized, clean, LVS clean
+     - 5,475 (die 104,632)
+     - cluster-b0-eco-7

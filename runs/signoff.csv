@@ -19,6 +19,26 @@ cluster,setup_slack_ns,0.102906
 cluster,synth_cells,27833
 cluster,timed_endpoints,27002
 cluster,wire_length_um,1.00549e+06
+cluster_b0,bench_access_rate,7.964
+cluster_b0,bench_cycles,8233
+cluster_b0,bench_lanes,8
+cluster_b0,bench_mac_rate,0.995
+cluster_b0,bench_measure_start_ns,1018.3
+cluster_b0,bench_measure_stop_ns,10174.2
+cluster_b0,cell_area_um2,5474.57
+cluster_b0,core_area_um2,103033
+cluster_b0,die_area_um2,104632
+cluster_b0,excepted_endpoints,636
+cluster_b0,exceptions,12
+cluster_b0,hold_slack_ns,0.001531
+cluster_b0,lanes_short_of_access,0.036
+cluster_b0,max_delays_ns,1.111
+cluster_b0,period_ns,1.111
+cluster_b0,power_mw,199.953
+cluster_b0,setup_slack_ns,0.027128
+cluster_b0,synth_cells,27882
+cluster_b0,timed_endpoints,27014
+cluster_b0,wire_length_um,1.00598e+06
 lane,bench_cycles,2351
 lane,cell_area_um2,3500.28
 lane,core_area_um2,8737.07
@@ -38,10 +58,10 @@ lane_b0,core_area_um2,8737.07
 lane_b0,die_area_um2,8944.39
 lane_b0,excepted_endpoints,0
 lane_b0,exceptions,4
-lane_b0,hold_slack_ns,0.003975
+lane_b0,hold_slack_ns,0.003982
 lane_b0,period_ns,1.111
-lane_b0,power_mw,23.4428
+lane_b0,power_mw,23.4427
 lane_b0,setup_slack_ns,0.027282
 lane_b0,synth_cells,21489
 lane_b0,timed_endpoints,16940
-lane_b0,wire_length_um,133479
+lane_b0,wire_length_um,133478

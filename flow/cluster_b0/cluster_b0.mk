@@ -25,14 +25,13 @@ CLUSTER_B0_ROUTE_ITERATIONS ?= 5
 # the short nets beside each scratch marker freed and the supply stack under
 # each supply marker dropped, and splice the round with the fewest markers.
 # Each round's splice is checked by the router's own check against A0's,
-# since the scratch session sees no corner spacing to held wires. In run
-# cluster-b0-eco-3 one round left 19 markers at the crowded centre against
-# held wires or supply stacks, in run cluster-b0-eco-2 such markers made 6
-# LVS shorts, and in run cluster-b0-eco-5 the splice of a clean round kept
-# 19 corner-spacing markers, which freeing their neighbours did not clear.
-# With CLUSTER_B0_KEEPOUTS at 1, each marker found only in the splice
-# becomes a keep-out for the touched nets in the next round. That stays off,
-# since in run cluster-b0-eco-6 it did not converge either and left shorts.
+# since the scratch session sees nothing between a landing and a held wire.
+# Until the held wires were FIXED nets (run cluster-b0-eco-7) the router
+# checked no corner spacing against them, and the splice of run
+# cluster-b0-eco-5 kept 19 such misses. With CLUSTER_B0_KEEPOUTS at 1, each
+# marker found only in the splice becomes a keep-out for the touched nets in
+# the next round. That stays off, since in run cluster-b0-eco-6 it did not
+# converge and left shorts.
 CLUSTER_B0_ROUTE_ROUNDS ?= 4
 CLUSTER_B0_KEEPOUTS ?= 0
 CLUSTER_B0_SOURCE ?= b0-source

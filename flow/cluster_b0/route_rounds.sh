@@ -10,9 +10,9 @@ flow_dir=$(cd "$(dirname "$0")" && pwd)
 kept="5_4_eco_patched.odb 5_4_eco_patched.def 5_4_eco_nets.txt 5_4_eco_routed.def 5_5_landings.txt"
 
 # Check the A0 cluster's routing once
-# The scratch session holds every other net as fixed shapes, and the router
-# checks no corner spacing against those, so each round's splice is checked
-# too, and only the markers that A0 lacks count.
+# The router checks nothing between a landing and a held wire, since both
+# are fixed, so each round's splice is checked too, and only the markers
+# that A0 lacks count.
 echo "Route rounds: checking the A0 routing"
 CHECK_ROUTING_DB="$RESULTS_DIR/../a0/6_final.odb" CHECK_ROUTING_REPORT="$REPORTS_DIR/5_5_check_a0.rpt" \
   openroad -no_splash -no_init -threads "$threads" -exit "$flow_dir/check_routing.tcl" > "$LOG_DIR/5_5_check_a0.log" 2>&1

@@ -12,18 +12,19 @@ decoder and the DMA engine. The cluster places 24 SRAMs.
 
 ## Status
 
-The A0 revision is signed off at both levels, and the B0 lane is signed off.
-Run `signoff-clean-1` built and signed off the A0 lane and cluster with
-`make signoff` from an empty build folder, in 4 hours 18 minutes. The B0
-cluster is not signed off, so release 1.0 has not been made. The open items
-stand in signoff/pending.
+Both revisions are signed off at both levels. Run `signoff-clean-1` built
+and signed off the A0 lane and cluster with `make signoff` from an empty
+build folder, in 4 hours 18 minutes, and run `cluster-b0-eco-7` built and
+signed off the B0 lane and cluster on them. Release 1.0 has not been made,
+because no single clean `make signoff` has yet signed off all four. The open
+items stand in signoff/pending.
 
 | Level | Revision | Sign-off | Run |
 |---|---|---|---|
 | `vpu_lane` | A0 | `SIGNOFF PASS` with `--record` | `signoff-clean-1` (as `lane-route-3`) |
 | `vpu_cluster` | A0 | `SIGNOFF PASS` with `--record`, all 30 groups in one run | `signoff-clean-1` (as `cluster-route-7`) |
-| `vpu_lane` | B0 | `SIGNOFF PASS` with `--record` | `signoff-clean-1` (as `lane-b0-eco-2`) |
-| `vpu_cluster` | B0 | `SIGNOFF FAIL` on routing and drc alone, 19 corner-spacing misses | `cluster-b0-eco-5` |
+| `vpu_lane` | B0 | `SIGNOFF PASS` with `--record` | `lane-b0-eco-3` |
+| `vpu_cluster` | B0 | `SIGNOFF PASS` with `--record`, all 31 groups in one run | `cluster-b0-eco-7` |
 
 In run `signoff-clean-1`, `make -j3 signoff SIGNOFF_RECORD=--record` built
 both A0 levels and signed them off in every mode and corner, and the
@@ -31,18 +32,17 @@ project's A0 checks (targets, scan shift, four-state and flat timing)
 passed. Every figure that `--record` wrote equalled the committed one, so
 the clean build repeated runs `lane-route-3` and `cluster-route-7` exactly.
 Its two B0 levels failed inside the make, because ORFS steps ran as
-parallel jobs. After that fix (commit c045892) the B0 lane passed again by
-hand, and the B0 cluster was built by hand as run `cluster-b0-eco-6`.
+parallel jobs, which commit c045892 fixed.
 
 The B0 revision is specified, and its RTL and bench changes stand as patches
-in eco/b0 on a copy of the frozen sources. The B0 lane is a metal-only ECO
-on the routed A0 lane (flow/lane_b0). The top's B0 change takes 19 gates
-and 6 flops from A0's spares and changes no cell. Its best layout
-(`cluster-b0-eco-5`) passes every sign-off group but routing and drc, which
-both find 19 corner-spacing misses between the new wires and held A0 wires,
-and flat timing passes on it. Neither freeing the misses' neighbours nor
-keeping the new wires out of the misses' boxes (`cluster-b0-eco-6`) made
-the held route clean.
+in eco/b0 on a copy of the frozen sources. Both B0 levels are metal-only
+ECOs on the routed A0 levels (flow/lane_b0 and flow/cluster_b0). The top's
+B0 change takes 19 gates and 6 flops from A0's spares and changes no cell.
+The touched nets are routed in a scratch session that reads every other
+net's wiring as FIXED, so that the router keeps it and checks every rule
+against it, and the result is spliced into the A0 database. Until run
+`cluster-b0-eco-7` the held wiring was special shapes, against which the
+router checked no corner spacing, and the B0 cluster kept 19 such misses.
 
 ![Routed lane, coloured by unit](runs/lane_routed.png)
 
@@ -57,9 +57,9 @@ routing demand and cell density on global routes.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Clean `make signoff` in at most five hours for A0, five and a half with B0 | A0 lane and cluster signed off with `--record` 4 h 18 min after an empty start, and the A0 project checks passed by 4 h 49 min, with the ECO stage built twice. Both revisions not measured, about five hours estimated, since the B0 levels failed in the make and the B0 cluster is not clean (open) | `signoff-clean-1` |
-| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster +102.9 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, after extraction, with derated lane views. Flat timing passes every mode and corner (+46.7 ps setup at SS, +1.4 ps hold at FF). B0 cluster +35.0 ps setup at SS (+35.8 ps flat), +1.5 ps hold at FF | `lane-route-3`, `cluster-route-7`, `signoff-clean-1`, `cluster-b0-eco-5` |
-| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration +102.9 ps on the signed-off A0 top and +103.7 ps flat. The top's B0 change spends it down to +57.8 ps, and the worst B0 path keeps +35.0 ps. Stall +290.2 ps on the B0 lane | `cluster-route-7`, `cluster-b0-eco-5`, `lane-b0-eco-2` |
+| Clean `make signoff` in at most five hours for A0, five and a half with B0 | A0 lane and cluster signed off with `--record` 4 h 18 min after an empty start, and the A0 project checks passed by 4 h 49 min, with the ECO stage built twice. Both revisions not measured in one make (open). The B0 lane took 18 minutes and the B0 cluster's ECO stage 34 on the A0 build, so one make is estimated at about five hours | `signoff-clean-1`, `cluster-b0-eco-7` |
+| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster +102.9 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, after extraction, with derated lane views. Flat timing passes every mode and corner (+46.7 ps setup at SS, +1.4 ps hold at FF). B0 lane +27.3 ps setup at SS, +4.0 ps hold at FF. B0 cluster +27.1 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, and flat timing of B0 passes every mode and corner (+28.0 ps setup at SS, +1.4 ps hold at FF) | `lane-route-3`, `cluster-route-7`, `signoff-clean-1`, `lane-b0-eco-3`, `cluster-b0-eco-7` |
+| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration +102.9 ps on the signed-off A0 top and +103.7 ps flat. The top's B0 change spends it down to +71.2 ps, and the worst B0 path keeps +27.1 ps. Stall +290.2 ps on the B0 lane | `cluster-route-7`, `cluster-b0-eco-7`, `lane-b0-eco-2` |
 | Complex MACs per lane per cycle at least 0.98 | 0.995 (8,192 MACs per lane) | cluster bench, workload |
 | Granted accesses per cycle at least LANES - 1 | 7.964 of 8 | cluster bench, workload |
 | SLVT at most 25% of cells per level | Lane 0.8% routed, cluster 1.3% routed | `lane-route-3`, `cluster-route-7` |
@@ -67,22 +67,21 @@ routing demand and cell density on global routes.
 | Channels between partitions at most 10 um | 5.56 um | `cluster-route-7` |
 | 24 SRAMs placed | 24, three in each of the eight lanes | `cluster-route-7` |
 | Pin sides and order | Every lane port on the spine edge and every cluster port on the west edge, in the plan's group order, and 36 of 36 lane buses in one ascending run | `lane-route-3`, `cluster-route-4` |
-| Spares at least 2% of routed instances | Before B0, lane 518 of 23,503 (2.20%) and top 875 of 38,635 (2.26%). After B0, lane 516 (2.20%) and top 850 (2.20%) | `lane-route-3`, `cluster-route-7`, `lane-b0-eco-2`, `cluster-b0-eco-5` |
+| Spares at least 2% of routed instances | Before B0, lane 518 of 23,503 (2.20%) and top 875 of 38,635 (2.26%). After B0, lane 516 (2.20%) and top 850 (2.20%) | `lane-route-3`, `cluster-route-7`, `lane-b0-eco-3`, `cluster-b0-eco-7` |
 | Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster 9 chains, 38,584 scan flops, pass | `cluster-route-4`, `cluster-route-7` |
-| Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV). Cluster 1.24% (8.7 mV) on VDD at A0 and B0 | `lane-route-3`, `cluster-route-7`, `cluster-b0-eco-5` |
+| Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV) at A0 and B0. Cluster 1.24% (8.7 mV) on VDD at A0 and B0 | `lane-route-3`, `cluster-route-7`, `lane-b0-eco-3`, `cluster-b0-eco-7` |
 | Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
-| DRC and LVS | Lane clean at A0 and B0. A0 cluster clean, with no routing marker, in the 216 of 1,078 windows that the drc group samples. B0 cluster LVS clean, with 19 corner-spacing misses (miss) | `lane-route-3`, `cluster-route-7`, `cluster-b0-eco-5` |
+| DRC and LVS | Lane clean at A0 and B0. A0 cluster clean, with no routing marker, in the 216 of 1,078 windows that the drc group samples. B0 cluster clean in the same way, LVS clean | `lane-route-3`, `cluster-route-7`, `cluster-b0-eco-7` |
 
 Run `signoff-clean-1` ran `make signoff` from commit 77725a2, and the
 worktree moved to commits 323f0b3 and c045892 while it ran. The A0 stages
 read the same content throughout, but for the stamp that commit c045892
-gave the cluster's ECO stage, and their figures equal those of runs `lane-route-3` and `cluster-route-7`,
-which the tables cite. The B0 lane and cluster were built by hand from
-commit c045892 in the same build folder. The B0 figures come from run
-`cluster-b0-eco-5` of commit 9491fa5 on cluster-route-7's cluster, signed
-off from commit 75fcf40. Run `cluster-stacks-2` found the cause of the
-cluster's slow last routing pass, and `cluster-b0-eco-6` tried keep-outs
-in the B0 held route.
+gave the cluster's ECO stage, and their figures equal those of runs
+`lane-route-3` and `cluster-route-7`, which the tables cite. Run
+`cluster-b0-eco-7` built the B0 lane (`lane-b0-eco-3`) and the B0 cluster
+from commit 61e5a27 in the same build folder, with the A0 stages kept by
+their stamps, and signed both off. Run `cluster-stacks-2` found the cause of
+the cluster's slow last routing pass.
 
 Only `signoff` decides what is signed off. The project's own checks below
 stand beside it for what it does not measure, and none of them stands in
@@ -113,10 +112,11 @@ the project's sign-off.
 | `make lane-final`, `make cluster-final` | Each level's flow to GDS, each ending with its routed ECO stage. Each lane stage runs again only when its inputs' content changes |
 | `make handoff` | Writes the hand-off views of both levels and both revisions into build/handoff/a0 and build/handoff/b0 (doc/handoff.rst): GDS, LEF, Liberty at SS, TT and FF, the final netlist, sign-off's SPEF per corner, each mode's constraints with numeric budgets, the spare list, the scan chains and a power, IR and clock insertion summary. The small views stand committed in handoff/ (handoff/README.md). It takes the final databases and the sign-off runs of build/ |
 | `make pictures` | Draws a level's layout picture and its maps of routing demand and cell density on global routes into runs/ (`PICTURE_RESULTS`, `PICTURE_NAME`). The pictures in runs/ come from it |
-| `make project-checks` | The four-state reset simulation, the scan shift simulation through every chain of both levels, the target checks of both levels and the flat timing, which `signoff` does not measure |
+| `make project-checks` | The four-state reset simulation, the scan shift simulation through every chain of both levels, the target checks of both levels and the flat timing of A0, which `signoff` does not measure |
+| `make project-b0-checks` | The flat timing of the B0 lane and cluster, from their sign-off runs. `make signoff` runs it once the B0 cluster is signed off, while the A0 checks run beside that sign-off |
 | `make b0-source` | Copies rtl/, tb/ and tests/unit/ to build/b0/ and applies the B0 patches of eco/b0 there (eco/b0/README.md) |
 | `make signoff-lane-b0` | Builds the B0 lane from the routed A0 lane (B0 synthesis, the spare patch, the held route, final report, GDS and views) and runs `signoff run signoff/lane_b0.toml` |
-| `make cluster-b0-eco` | Builds the top's B0 change on the routed A0 cluster from its spares (flow/cluster_b0). The touched nets are routed with every other net held, in up to four rounds that free the short nets beside each marker, and the round with the fewest markers is spliced in. `signoff run signoff/cluster_b0.toml` judges it |
+| `make cluster-b0-eco` | Builds the top's B0 change on the routed A0 cluster from its spares (flow/cluster_b0). The touched nets are routed in a scratch session that holds every other net's wiring as FIXED, in up to four rounds that free the short nets beside each marker, and the round with the fewest markers is spliced in. Run `cluster-b0-eco-7` took two rounds of 14 minutes. `signoff run signoff/cluster_b0.toml` judges it |
 | `make signoff-b0-function` | The B0 benches with mutants through `signoff` on build/b0/ (signoff/lane_b0.toml and signoff/cluster_b0.toml, which hold only the function groups until the B0 databases exist), and the B0 benches on the A0 RTL, which pass only when runs `store_limit` and `dma_wait` alone fail. On one core the lane takes about 8 minutes and the cluster about 47, so this runs outside CI |
 | `make model` | The Murphi models of the crossbar protocol (about 4 minutes, outside CI) |
 | `make cases` | Regenerates tests/cases/ from the reference model |
