@@ -382,3 +382,13 @@ in um\ :sup:`2`.
      - 56 nets rerouted, 0 cells added, moved or resized, clean, LVS clean
      - 5,475 (die 104,632)
      - cluster-b0-eco-7
+   * - release-probe-1
+     - lane, cluster, lane B0 and cluster B0
+     - ``signoff run --release`` on signoff-clean-1's A0 and cluster-b0-eco-7's B0 databases, ``SIGNOFF PASS`` at all four
+     - +27.3, +102.9, +27.3, +27.1
+     - 0
+     - +4.0, +1.5, +4.0, +1.5 at FF
+     -
+     - clean at all four, every recorded figure equal
+     -
+     - release-probe-1

@@ -16,7 +16,9 @@ Both revisions are signed off at both levels. Run `signoff-clean-1` built
 and signed off the A0 lane and cluster with `make signoff` from an empty
 build folder, in 4 hours 18 minutes, and run `cluster-b0-eco-7` built and
 signed off the B0 lane and cluster on them. Release 1.0 has not been made,
-because no single clean `make signoff` has yet signed off all four. The open
+because no single clean `make signoff` has yet signed off all four. On those
+builds `signoff run --release` passed at all four levels, with every
+recorded figure equal to runs/signoff.csv (run `release-probe-1`). The open
 items stand in signoff/pending.
 
 | Level | Revision | Sign-off | Run |
@@ -108,7 +110,7 @@ the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make check` | The test command that CI runs: model tests, unit benches at A0 and at B0, both benches with mutants through `signoff` at A0, the lane flow through placement with its floorplan and constraint checks, the tests of the scan simulation and of the target and flat timing checks, and `signoff --early` on each level |
-| `make signoff` | Builds the lane and the cluster to GDS, runs `signoff run` on the A0 lane and cluster (modes `func` and `shift` at SS, TT and FF), builds the B0 lane and the B0 cluster as metal-only ECOs on them and signs those off, then runs the project's own checks below. The cluster is built on the lane's committed views in handoff/a0/lane, so with `make -j3 signoff` it routes beside the lane's flow, the lane's sign-off runs beside the cluster's route, and the B0 cluster beside the A0 cluster's sign-off. Each level's sign-off first writes its small hand-off views for its `rebuilt` check. `SIGNOFF_RECORD=--record` writes every level's figures to runs/signoff.csv. Run `signoff-clean-1` signed off the A0 levels 4 h 18 min after an empty start |
+| `make signoff` | Builds the lane and the cluster to GDS, runs `signoff run` on the A0 lane and cluster (modes `func` and `shift` at SS, TT and FF), builds the B0 lane and the B0 cluster as metal-only ECOs on them and signs those off, then runs the project's own checks below. The cluster is built on the lane's committed views in handoff/a0/lane, so with `make -j3 signoff` it routes beside the lane's flow, the lane's sign-off runs beside the cluster's route, and the B0 cluster beside the A0 cluster's sign-off. Each level's sign-off first writes its small hand-off views for its `rebuilt` check. `SIGNOFF_RECORD=--record` writes every level's figures to runs/signoff.csv, and `SIGNOFF_RECORD=--release` runs each level's sign-off as a release, which compares them with that file instead. Run `signoff-clean-1` signed off the A0 levels 4 h 18 min after an empty start |
 | `make lane-final`, `make cluster-final` | Each level's flow to GDS, each ending with its routed ECO stage. Each lane stage runs again only when its inputs' content changes |
 | `make handoff` | Writes the hand-off views of both levels and both revisions into build/handoff/a0 and build/handoff/b0 (doc/handoff.rst): GDS, LEF, Liberty at SS, TT and FF, the final netlist, sign-off's SPEF per corner, each mode's constraints with numeric budgets, the spare list, the scan chains and a power, IR and clock insertion summary. The small views stand committed in handoff/ (handoff/README.md). It takes the final databases and the sign-off runs of build/ |
 | `make pictures` | Draws a level's layout picture and its maps of routing demand and cell density on global routes into runs/ (`PICTURE_RESULTS`, `PICTURE_NAME`). The pictures in runs/ come from it |
