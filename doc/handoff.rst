@@ -16,9 +16,11 @@ Both revisions are signed off at both levels. ``signoff run
 signoff/cluster.toml --record`` passed every group on the routed ECO
 variant of run cluster-route-7, in both modes at SS, TT and FF, and the
 lane is signed off at A0 (run lane-route-3). Run cluster-b0-eco-7 built the
-B0 lane and the B0 cluster on that A0 build and signed both off. Every
-figure below names the run it comes from. No single clean ``make signoff``
-has built all four databases yet, so the open items at the end still apply.
+B0 lane and the B0 cluster on that A0 build and signed both off. Release
+1.0 (run release-1, commit 2b6b541) then built all four from an empty build
+folder in one ``make signoff``, and ``signoff run --release`` passed on each
+with every recorded figure equal to those runs'. Every figure below names
+the run it comes from, and holds for the release too.
 
 Views
 -----
@@ -164,14 +166,14 @@ then writes the large views of both revisions into ``build/handoff/a0`` and
 What is open
 ------------
 
-- No clean ``make signoff`` has built both revisions in one run. Run
-  signoff-clean-1 signed off A0 in 4 h 18 min from an empty build folder.
-  In cluster-b0-eco-7 the B0 lane took 18 minutes, the B0 cluster's ECO
-  stage 34 and its sign-off 30 on twelve threads. In one make, with the B0
-  cluster beside the A0 cluster's sign-off, that comes to about five hours,
-  against the five and a half that the release allows.
 - After A0 the cluster has 875 free spares among 38,635 instances (2.26%),
   and 850 (2.20%) after B0. The lane has 518 (2.20%) and 516 after B0.
 - The cluster's timing models keep scalar input checks, without the
   derated tables that the lane's views have.
 - The constraints are written at the slow corner only.
+- Flat hold at FF is +1.4 ps at both revisions, and a probe suggests that
+  flat timing leaves the lane side of the boundary nets out of the driver
+  load (1 to 2 ps). It is not proven, and the lane views carry a 2 ps guard
+  for it.
+- The SPEF files of SS, TT and FF are one extraction, since one set of RC
+  rules serves every corner.

@@ -392,3 +392,13 @@ in um\ :sup:`2`.
      - clean at all four, every recorded figure equal
      -
      - release-probe-1
+   * - release-1
+     - lane, cluster, lane B0 and cluster B0
+     - release 1.0: ``make -j3 signoff SIGNOFF_RECORD=--release`` from an empty build folder at commit 2b6b541, ``SIGNOFF PASS`` at all four and the project checks of both revisions in 4 h 25 min
+     - +27.3, +102.9, +27.3, +27.1 (+46.7 and +28.0 flat)
+     - 0
+     - +4.0, +1.5, +4.0, +1.5 at FF (+1.4 flat)
+     - 0 (global route)
+     - clean at all four, every recorded figure equal
+     - 5,475 (die 104,632)
+     - release-1

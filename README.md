@@ -12,29 +12,21 @@ decoder and the DMA engine. The cluster places 24 SRAMs.
 
 ## Status
 
-Both revisions are signed off at both levels. Run `signoff-clean-1` built
-and signed off the A0 lane and cluster with `make signoff` from an empty
-build folder, in 4 hours 18 minutes, and run `cluster-b0-eco-7` built and
-signed off the B0 lane and cluster on them. Release 1.0 has not been made,
-because no single clean `make signoff` has yet signed off all four. On those
-builds `signoff run --release` passed at all four levels, with every
-recorded figure equal to runs/signoff.csv (run `release-probe-1`). The open
-items stand in signoff/pending.
+Release 1.0 is commit 2b6b541. In run `release-1`, `make -j3 signoff
+SIGNOFF_RECORD=--release` at that commit built both revisions at both
+levels from an empty build folder, and `signoff run --release` passed on
+the lane, the cluster, the B0 lane and the B0 cluster. The project's checks
+of both revisions passed after them, and the make ended 4 hours 25 minutes
+after its start. Every figure that the four releases compared equalled the
+one committed in runs/signoff.csv, so the release repeated the runs that
+the tables below cite.
 
-| Level | Revision | Sign-off | Run |
+| Level | Revision | Sign-off in release 1.0 | Figures first recorded by |
 |---|---|---|---|
-| `vpu_lane` | A0 | `SIGNOFF PASS` with `--record` | `signoff-clean-1` (as `lane-route-3`) |
-| `vpu_cluster` | A0 | `SIGNOFF PASS` with `--record`, all 30 groups in one run | `signoff-clean-1` (as `cluster-route-7`) |
-| `vpu_lane` | B0 | `SIGNOFF PASS` with `--record` | `lane-b0-eco-3` |
-| `vpu_cluster` | B0 | `SIGNOFF PASS` with `--record`, all 31 groups in one run | `cluster-b0-eco-7` |
-
-In run `signoff-clean-1`, `make -j3 signoff SIGNOFF_RECORD=--record` built
-both A0 levels and signed them off in every mode and corner, and the
-project's A0 checks (targets, scan shift, four-state and flat timing)
-passed. Every figure that `--record` wrote equalled the committed one, so
-the clean build repeated runs `lane-route-3` and `cluster-route-7` exactly.
-Its two B0 levels failed inside the make, because ORFS steps ran as
-parallel jobs, which commit c045892 fixed.
+| `vpu_lane` | A0 | `SIGNOFF PASS` with `--release`, 30 groups | `lane-route-3`, `signoff-clean-1` |
+| `vpu_cluster` | A0 | `SIGNOFF PASS` with `--release`, 31 groups | `cluster-route-7`, `signoff-clean-1` |
+| `vpu_lane` | B0 | `SIGNOFF PASS` with `--release`, 31 groups | `lane-b0-eco-3` |
+| `vpu_cluster` | B0 | `SIGNOFF PASS` with `--release`, 32 groups | `cluster-b0-eco-7` |
 
 The B0 revision is specified, and its RTL and bench changes stand as patches
 in eco/b0 on a copy of the frozen sources. Both B0 levels are metal-only
@@ -42,9 +34,7 @@ ECOs on the routed A0 levels (flow/lane_b0 and flow/cluster_b0). The top's
 B0 change takes 19 gates and 6 flops from A0's spares and changes no cell.
 The touched nets are routed in a scratch session that reads every other
 net's wiring as FIXED, so that the router keeps it and checks every rule
-against it, and the result is spliced into the A0 database. Until run
-`cluster-b0-eco-7` the held wiring was special shapes, against which the
-router checked no corner spacing, and the B0 cluster kept 19 such misses.
+against it, and the result is spliced into the A0 database.
 
 ![Routed lane, coloured by unit](runs/lane_routed.png)
 
@@ -59,8 +49,8 @@ routing demand and cell density on global routes.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Clean `make signoff` in at most five hours for A0, five and a half with B0 | A0 lane and cluster signed off with `--record` 4 h 18 min after an empty start, and the A0 project checks passed by 4 h 49 min, with the ECO stage built twice. Both revisions not measured in one make (open). The B0 lane took 18 minutes and the B0 cluster's ECO stage 34 on the A0 build, so one make is estimated at about five hours | `signoff-clean-1`, `cluster-b0-eco-7` |
-| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster +102.9 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, after extraction, with derated lane views. Flat timing passes every mode and corner (+46.7 ps setup at SS, +1.4 ps hold at FF). B0 lane +27.3 ps setup at SS, +4.0 ps hold at FF. B0 cluster +27.1 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, and flat timing of B0 passes every mode and corner (+28.0 ps setup at SS, +1.4 ps hold at FF) | `lane-route-3`, `cluster-route-7`, `signoff-clean-1`, `lane-b0-eco-3`, `cluster-b0-eco-7` |
+| Clean `make signoff` in at most five hours for A0, five and a half with B0 | Both revisions at both levels signed off, and the project checks of both passed, 4 h 25 min after an empty start. A0 was signed off after 3 h 26 min and all four levels after 4 h 6 min | `release-1` |
+| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster +102.9 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, after extraction, with derated lane views. Flat timing passes every mode and corner (+46.7 ps setup at SS, +1.4 ps hold at FF). B0 lane +27.3 ps setup at SS, +4.0 ps hold at FF. B0 cluster +27.1 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, and flat timing of B0 passes every mode and corner (+28.0 ps setup at SS, +1.4 ps hold at FF) | `lane-route-3`, `cluster-route-7`, `signoff-clean-1`, `lane-b0-eco-3`, `cluster-b0-eco-7`, `release-1` |
 | B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration +102.9 ps on the signed-off A0 top and +103.7 ps flat. The top's B0 change spends it down to +71.2 ps, and the worst B0 path keeps +27.1 ps. Stall +290.2 ps on the B0 lane | `cluster-route-7`, `cluster-b0-eco-7`, `lane-b0-eco-2` |
 | Complex MACs per lane per cycle at least 0.98 | 0.995 (8,192 MACs per lane) | cluster bench, workload |
 | Granted accesses per cycle at least LANES - 1 | 7.964 of 8 | cluster bench, workload |
@@ -69,21 +59,38 @@ routing demand and cell density on global routes.
 | Channels between partitions at most 10 um | 5.56 um | `cluster-route-7` |
 | 24 SRAMs placed | 24, three in each of the eight lanes | `cluster-route-7` |
 | Pin sides and order | Every lane port on the spine edge and every cluster port on the west edge, in the plan's group order, and 36 of 36 lane buses in one ascending run | `lane-route-3`, `cluster-route-4` |
-| Spares at least 2% of routed instances | Before B0, lane 518 of 23,503 (2.20%) and top 875 of 38,635 (2.26%). After B0, lane 516 (2.20%) and top 850 (2.20%) | `lane-route-3`, `cluster-route-7`, `lane-b0-eco-3`, `cluster-b0-eco-7` |
-| Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster 9 chains, 38,584 scan flops, pass | `cluster-route-4`, `cluster-route-7` |
-| Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV) at A0 and B0. Cluster 1.24% (8.7 mV) on VDD at A0 and B0 | `lane-route-3`, `cluster-route-7`, `lane-b0-eco-3`, `cluster-b0-eco-7` |
+| Spares at least 2% of routed instances | Before B0, lane 518 of 23,503 (2.20%) and top 875 of 38,635 (2.26%). After B0, lane 516 (2.20%) and top 850 (2.20%) | `lane-route-3`, `cluster-route-7`, `lane-b0-eco-3`, `cluster-b0-eco-7`, `release-1` |
+| Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster 9 chains, 38,584 scan flops, pass | `cluster-route-4`, `cluster-route-7`, `release-1` |
+| Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV) at A0 and B0. Cluster 1.24% (8.7 mV) on VDD at A0 and B0 | `lane-route-3`, `cluster-route-7`, `lane-b0-eco-3`, `cluster-b0-eco-7`, `release-1` |
 | Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
-| DRC and LVS | Lane clean at A0 and B0. A0 cluster clean, with no routing marker, in the 216 of 1,078 windows that the drc group samples. B0 cluster clean in the same way, LVS clean | `lane-route-3`, `cluster-route-7`, `cluster-b0-eco-7` |
+| DRC and LVS | Lane clean at A0 and B0. A0 cluster clean, with no routing marker, in the 216 of 1,078 windows that the drc group samples. B0 cluster clean in the same way, LVS clean | `lane-route-3`, `cluster-route-7`, `cluster-b0-eco-7`, `release-1` |
 
-Run `signoff-clean-1` ran `make signoff` from commit 77725a2, and the
-worktree moved to commits 323f0b3 and c045892 while it ran. The A0 stages
-read the same content throughout, but for the stamp that commit c045892
-gave the cluster's ECO stage, and their figures equal those of runs
-`lane-route-3` and `cluster-route-7`, which the tables cite. Run
-`cluster-b0-eco-7` built the B0 lane (`lane-b0-eco-3`) and the B0 cluster
-from commit 61e5a27 in the same build folder, with the A0 stages kept by
-their stamps, and signed both off. Run `cluster-stacks-2` found the cause of
-the cluster's slow last routing pass.
+Release 1.0 measured again every figure that `signoff` records, at commit
+2b6b541, and found each equal to the committed one, so the rows that name
+earlier runs hold for the release as well. Those runs first made the
+figures. Run `signoff-clean-1` built A0 from an empty build folder, run
+`cluster-b0-eco-7` built B0 on it, and run `cluster-stacks-2` found the
+cause of the cluster's slow last routing pass.
+
+## Closed and open
+
+Every target of the specification in the table above is met at A0, and at
+B0 where it applies, and all four levels are signed off in one clean make.
+The hand-off views of both revisions are committed in handoff/ with
+doc/handoff.rst, and release 1.0 wrote the large ones again from its own
+build, with power summaries equal to the committed ones.
+
+These items stay open or are known weaknesses:
+
+| Item | State |
+|---|---|
+| Cluster mutants 18 and 27 | Equivalent in every legal run, with the argument in signoff/pending. They survive, so the cluster's mutant score is 28 of 30 |
+| B0 reserve | The top's B0 change spends the 100 ps reserve down to +71.2 ps, so `check_targets` on the B0 cluster misses its two reserve targets by design. It is not part of `make signoff` |
+| Flat hold at FF | +1.4 ps at both revisions, thinner than any level's own hold |
+| Flat timing driver load | A probe found that flat timing seems to leave the lane side of the boundary nets out of the driver load, which puts the lane clocks 1 to 2 ps early. This is not proven, and the lane views carry a 2 ps guard for it |
+| Cluster drc | The drc group samples 216 of the cluster's 1,078 windows, at A0 and at B0 |
+| SRAM timing | The kit's SRAM views are typical only, so figures that involve the SRAMs are estimates |
+| Cluster routing time | Run `cluster-stacks-2` shows that leaving the straps' stacks out of the select bands saves the base route's last pass, but the change is not in the flow |
 
 Only `signoff` decides what is signed off. The project's own checks below
 stand beside it for what it does not measure, and none of them stands in
@@ -110,7 +117,7 @@ the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make check` | The test command that CI runs: model tests, unit benches at A0 and at B0, both benches with mutants through `signoff` at A0, the lane flow through placement with its floorplan and constraint checks, the tests of the scan simulation and of the target and flat timing checks, and `signoff --early` on each level |
-| `make signoff` | Builds the lane and the cluster to GDS, runs `signoff run` on the A0 lane and cluster (modes `func` and `shift` at SS, TT and FF), builds the B0 lane and the B0 cluster as metal-only ECOs on them and signs those off, then runs the project's own checks below. The cluster is built on the lane's committed views in handoff/a0/lane, so with `make -j3 signoff` it routes beside the lane's flow, the lane's sign-off runs beside the cluster's route, and the B0 cluster beside the A0 cluster's sign-off. Each level's sign-off first writes its small hand-off views for its `rebuilt` check. `SIGNOFF_RECORD=--record` writes every level's figures to runs/signoff.csv, and `SIGNOFF_RECORD=--release` runs each level's sign-off as a release, which compares them with that file instead. Run `signoff-clean-1` signed off the A0 levels 4 h 18 min after an empty start |
+| `make signoff` | Builds the lane and the cluster to GDS, runs `signoff run` on the A0 lane and cluster (modes `func` and `shift` at SS, TT and FF), builds the B0 lane and the B0 cluster as metal-only ECOs on them and signs those off, then runs the project's own checks below. The cluster is built on the lane's committed views in handoff/a0/lane, so with `make -j3 signoff` it routes beside the lane's flow, the lane's sign-off runs beside the cluster's route, and the B0 cluster beside the A0 cluster's sign-off. Each level's sign-off first writes its small hand-off views for its `rebuilt` check. `SIGNOFF_RECORD=--record` writes every level's figures to runs/signoff.csv, and `SIGNOFF_RECORD=--release` runs each level's sign-off as a release, which compares them with that file instead. In run `release-1`, with `SIGNOFF_RECORD=--release`, it ended 4 h 25 min after an empty start |
 | `make lane-final`, `make cluster-final` | Each level's flow to GDS, each ending with its routed ECO stage. Each lane stage runs again only when its inputs' content changes |
 | `make handoff` | Writes the hand-off views of both levels and both revisions into build/handoff/a0 and build/handoff/b0 (doc/handoff.rst): GDS, LEF, Liberty at SS, TT and FF, the final netlist, sign-off's SPEF per corner, each mode's constraints with numeric budgets, the spare list, the scan chains and a power, IR and clock insertion summary. The small views stand committed in handoff/ (handoff/README.md). It takes the final databases and the sign-off runs of build/ |
 | `make pictures` | Draws a level's layout picture and its maps of routing demand and cell density on global routes into runs/ (`PICTURE_RESULTS`, `PICTURE_NAME`). The pictures in runs/ come from it |
