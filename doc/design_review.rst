@@ -134,8 +134,9 @@ step, the row says so.
        load and store queues before the STORE is reached; B0 lowers the
        limit to 15.
      - high
-     - One limit for both revisions: a kernel is valid when it completes
-       with a load queue of 8 and a store queue of 7. The reference model
+     - One limit for both revisions, given in the interface specification's
+       section Queue limits and valid kernels. A valid kernel completes with
+       a load queue of 8 and a store queue of 7, and the reference model
        rejects other kernels.
      - Model tests of the rule and of each revision's stall level; bench
        cases ``deadlock_limit`` and ``lane_deadlock_limit`` (15

@@ -139,12 +139,13 @@ Reset and kernel limits
 Hold ``rst_n`` and ``link_rst_n`` low for at least 17.8 ns with both clocks
 running, as the Integration notes say in section Resets. Release
 ``link_rst_n`` together with the fabric router, since it resets both sides of
-the link. ``rst_n`` may be asserted alone at any time.
+the link. ``rst_n`` may be asserted alone at any time. The interface
+specification, sections Clocks and resets and Packets, gives which packets in
+flight it may lose and which responses you then discard.
 
-Software must keep to the one kernel limit that holds for both revisions: a
-kernel is valid when it completes with a load queue of 8 entries and a store
-queue of 7 (the specification, section Revision B0). Kernels that keep to it
-run unchanged on A0 and B0.
+Software must keep to the kernel limits of the interface specification,
+section Queue limits and valid kernels. They hold for both revisions, so
+kernels that keep to them run unchanged on A0 and B0.
 
 Building and signing off
 ------------------------

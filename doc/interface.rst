@@ -61,6 +61,9 @@ pointer that the other has already cleared.
    * - Lanes, crossbar, lockstep controller, status registers
      - Reset
      - Keep running
+   * - Bank and program-store SRAMs
+     - Kept
+     - Kept
    * - Packet decoder, width converters, outbound buffer
      - Reset
      - Reset through the synchronized link reset: the packet in progress is
@@ -80,13 +83,20 @@ pointer that the other has already cleared.
 ``link_rx_ready`` and ``link_tx_valid`` are driven by ``link_clk`` registers,
 and are forced low as soon as ``link_rst_n`` falls, because the router shares
 that reset and nothing may move on the edge after it. ``rst_n`` alone does
-not mask them. After ``rst_n`` alone the link
-half sees the synchronized core reset on a ``link_clk`` edge: it keeps
-``link_rx_ready`` high only to discard the rest of an inbound packet already
-started, and then holds it low until the core has left reset and the FIFOs
-are empty. ``link_rx_ready`` is also held low after ``link_rst_n`` until the
-DMA has drained the accesses it had in the crossbar. A beat offered on
-``link_tx_valid`` stays offered, unchanged, until ``link_tx_ready`` takes it.
+not mask them. After ``rst_n`` alone the link half sees the synchronized
+core reset on a ``link_clk`` edge. That edge comes up to three ``link_clk``
+edges after ``rst_n`` falls. A packet whose header is taken after ``rst_n``
+falls and before that edge is lost without a response. From that edge the
+link half keeps ``link_rx_ready`` high only to discard the rest of an inbound
+packet already started, and then holds it low until the core has left reset
+and the FIFOs are empty. ``link_rx_ready`` is also held low after
+``link_rst_n`` until the DMA has drained the accesses it had in the crossbar.
+A beat offered on ``link_tx_valid`` stays offered, unchanged, until
+``link_tx_ready`` takes it.
+
+Packets taken before the link half sees ``rst_n`` and not yet answered may be
+lost. Each has made some of its writes, in order, or none, and its response
+is sent whole, completed with abort words, or not at all.
 
 ``status_link_up`` is 1 when both domains are out of reset and the DMA drain
 has ended. The first transfer after a reset is accepted in the first cycle in
@@ -311,14 +321,15 @@ the execute sequencer moves it between the queues, the register file and the
 datapath. Two 8-entry queues link them: the load queue (loaded words in issue
 order) and the store queue (results waiting to be stored).
 
-In decoupled mode (``bc_lockstep`` = 0), a write of 1 to CONTROL.start starts
-the kernel: both program counters load from ENTRY, every stream rewinds, and
-each sequencer fetches its own column. Fetch slots alternate: the access
-column is read on even cycles and the execute column on odd cycles, each into
-its own 8-entry instruction queue. LOOP and HALT are resolved by the fetch
-unit, so a column needs no more than one fetch every two cycles. The kernel
-ends when both columns have reached HALT, all instructions before them have
-finished, both queues are empty and every request-queue credit has returned.
+A write of 1 to CONTROL.start on an idle lane starts a decoupled kernel
+whatever MODE.lockstep is. Both program counters load from ENTRY, every
+stream rewinds, and each sequencer fetches its own column. Fetch slots
+alternate: the access column is read on even cycles and the execute column on
+odd cycles, each into its own 8-entry instruction queue. LOOP and HALT are
+resolved by the fetch unit, so a column needs no more than one fetch every
+two cycles. The kernel ends when both columns have reached HALT, all
+instructions before them have finished, both queues are empty and every
+request-queue credit has returned.
 
 The top's lockstep controller drives ``bc_lockstep`` to 1 while it runs a
 lockstep kernel, and a lane counts as busy for as long. In lockstep mode the
@@ -464,8 +475,10 @@ words waiting in the load queue and 7 in the store queue. A0 deadlocks one
 element later. Only a reset of the lane ends such a deadlock.
 
 A kernel is valid when it completes with a load queue of 8 entries and a
-store queue of 7, so that it runs on both revisions. The reference model
-rejects every other kernel.
+store queue of 7, so that it runs on both revisions. In lockstep mode a kernel
+is valid only if it also completes when a word is issued only while each
+column holds at most three issued instructions that have not finished, the
+running one included. The reference model rejects every other kernel.
 
 In lockstep mode LOOP and HALT set ERROR.control and act as NOP, and an
 unknown opcode sets ERROR.illegal and acts as NOP; the controller's registers
@@ -475,14 +488,17 @@ Registers
 ~~~~~~~~~
 
 Register addresses are ``cfg_addr``. Every register resets to 0. The top
-issues one read at a time and waits for its answer. A PROGRAM read while
-``bc_lockstep`` is 1 returns 0, because every SRAM cycle may then belong to
-the broadcast. Writes to
+issues one read at a time and waits for its answer. A PROGRAM read returns 0
+while ``bc_lockstep`` is 1, because every SRAM cycle may then belong to the
+broadcast, and it may return 0 until the lane is idle again. Writes to
 read-only registers are ignored. Writes to a register marked idle are
 accepted only while ``lane_busy`` is 0, and otherwise are dropped and set
-ERROR.busy_write. Reads of unmapped addresses return 0 and writes to them are
-ignored. A register read is answered two cycles after it is taken, a program
-store read four cycles after.
+ERROR.busy_write. An ERROR bit that is set and cleared in the same cycle
+stays set. Reads of unmapped addresses return 0 and writes to them are
+ignored. Bits outside a register's fields are ignored when written and read
+as 0, in the lanes and at the top. Reads of CONTROL and LS_CONTROL return 0.
+A register read is answered two cycles after it is taken, a program store
+read four cycles after.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +523,8 @@ store read four cycles after.
    * - 0x103
      - STATUS
      - read
-     - busy (0), error (1), lockstep (2)
+     - busy (0), error (1), lockstep (2): ``bc_lockstep``, as the lane has
+       registered it
    * - 0x104
      - ERROR
      - read, write 1 to clear
@@ -539,8 +556,12 @@ address. A write of the other half of the same word then writes the whole
 word. A write of either half while another word's half is held, or of the
 held half again, replaces the held half and sets ERROR.unpaired. So you can
 write the halves in either order, and a word is written only when both halves
-have been given. A write of 1 to CONTROL.start while the lane is busy, which includes the
-time that ``bc_lockstep`` is 1, is ignored and sets ERROR.start.
+have been given.
+
+A write of 1 to CONTROL.start while the lane is busy, which includes the time
+that ``bc_lockstep`` is 1, is ignored and sets ERROR.start. The lane is busy
+from the register write that follows a CONTROL.start, so later words of the
+same packet to idle registers are dropped.
 
 Lockstep
 ~~~~~~~~
@@ -618,7 +639,7 @@ All cluster ports are on the west edge in the fabric router's pin order.
      - out
      - 1
      - ``clk``
-     - Link usable; lockstep mode
+     - Link usable; MODE.lockstep
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, ``LANES + 1``, ``LANES + 1``
@@ -627,8 +648,8 @@ All cluster ports are on the west edge in the fabric router's pin order.
        last chain holds the ``link_clk`` registers
 
 A beat moves on a ``link_clk`` edge where valid and ready are both 1. The
-link carries 128 bits per ``link_clk`` cycle, which equals one 32-bit word per
-``clk`` cycle.
+link carries 64 bits each way per ``link_clk`` cycle, which equals one 32-bit
+word per ``clk`` cycle in each direction.
 
 Packets
 ~~~~~~~
@@ -683,6 +704,10 @@ are packed two to a beat, the first in bits 31:0.
      - Reads *count* words from consecutive word addresses; response type 12
        with the words
 
+Consecutive register addresses wrap from 0x3FF to 0x000, and bits 11:10 of a
+configuration packet's address are ignored. Consecutive DMA word addresses
+wrap from 4095 to 0.
+
 A response header has the request's type with bit 3 set, its own length,
 the request's tag and a status in bits 7:0; its other bits are 0. The status
 is 0 for success, 1 for an unknown type, 2 for a bad format (a read with a
@@ -690,9 +715,12 @@ payload, a CFG_READ mask with more than one bit, a read of more than 510
 words, whose response would not fit the length field, a bank at or above
 ``BANKS``). A packet with status 1 or 2 has its payload discarded and does
 nothing else; its response has no payload. An odd word count leaves bits
-63:32 of the last response beat at 0. Every packet gets exactly one response,
-in packet order. When ``rst_n`` alone cuts an outbound packet, the link half
-sends the rest of its beats as the abort word 0xFFFF_FFFF_FFFF_FFFF.
+63:32 of the last response beat at 0. Apart from the packets that a reset
+loses (section Clocks and resets), every packet gets exactly one response, in
+packet order. When ``rst_n`` alone cuts an outbound packet, the link half
+sends the rest of its beats as the abort word 0xFFFF_FFFF_FFFF_FFFF. The
+abort word can also be data, so a host that asserts ``rst_n`` alone discards
+every response that was not complete before it.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -731,12 +759,17 @@ Top registers
    * - 0x006
      - STATUS
      - read
-     - lane busy (7:0), lane error (15:8), lockstep running (16), DMA busy
-       (17): a DMA packet in progress or DMA accesses outstanding
+     - lane busy (7:0), lane error (15:8), lockstep (16), DMA busy (17)
    * - 0x007
      - ERROR
      - read, write 1 to clear
      - busy_write (0), go refused (1)
+
+STATUS bit 16 is ``bc_lockstep``, which falls in the cycle after the last
+issue while lanes may still be busy. STATUS bit 17 is 1 while the DMA has
+words left to issue, requests not yet granted, reads not yet answered or read
+words not yet passed to the link, or is draining after ``link_rst_n``. It can
+be 0 while the last beats of a response are still in the link FIFO.
 
 Idle at the top means that no lane is busy and the lockstep controller has
 finished. A write to MODE or to the LS registers that is not idle is dropped

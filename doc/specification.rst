@@ -258,12 +258,13 @@ full. On B0 the sequencer stalls one entry earlier, when 7 entries are in use,
 so the store queue never holds more than 7 words. The change is about 8 gates
 beside the compare ``store_stall_level_reached`` in ``lane_execute_seq``.
 
-One kernel limit holds for both revisions. A kernel is valid when it completes
-with a load queue of 8 entries and a store queue of 7, which is how B0 runs
-it. The reference model rejects every other kernel, so the software written
-against A0 runs unchanged on B0. A kernel beyond the limit deadlocks on B0 with
-8 words in the load queue and 7 results in the store queue. A0 would run one
-more result-producing element ahead of its STORE.
+One kernel limit holds for both revisions, the rule of the interface
+specification, section Queue limits and valid kernels. A valid kernel
+completes with a load queue of 8 entries and a store queue of 7, which is how
+B0 runs it, so the software written against A0 runs unchanged on B0. A kernel
+beyond the limit deadlocks on B0 with 8 words in the load queue and 7 results
+in the store queue. A0 would run one more result-producing element ahead of
+its STORE.
 
 Budgets
 -------

@@ -87,7 +87,7 @@ class ModelError(Exception):
 
 
 class InvalidKernel(ModelError):
-    """A kernel that does not complete with a load queue of 8 and a store queue of 7."""
+    """A kernel that breaks the rule of the interface specification, section Queue limits and valid kernels."""
 
 
 class Unspecified(ModelError):
