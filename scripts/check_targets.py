@@ -29,8 +29,8 @@ SPARE_SHARE_MIN = 0.02
 RESERVE_PS = 100.0
 
 # Final databases
-# The lane ends with a routed ECO, which the flow writes as a variant.
-FINAL_VARIANT = {"lane": "eco", "cluster": "base"}
+# Each level ends with a routed ECO, which the flow writes as a variant.
+FINAL_VARIANT = {"lane": "eco", "cluster": "eco"}
 
 # Port orders
 LANE_PORT_GROUPS = ("req_", "rsp_", "bank0_", "bank1_", "bc_", "cfg_")

@@ -1,12 +1,12 @@
 include = "signoff/cluster.limits.toml"
 design = "designs/cluster.json"
 
-# The flow's results folders: the layout's, which is the routed ECO's once
-# that stage runs, and the base variant's for the synthesized netlist. A
+# The flow's results folders: the routed ECO variant's, which holds the
+# signed-off layout, and the base variant's for the synthesized netlist. A
 # trial run of the flow elsewhere is judged with -D cluster_results=FOLDER
 # -D cluster_base=FOLDER.
 [vars]
-cluster_results = "build/cluster/results/asap7/cluster/base"
+cluster_results = "build/cluster/results/asap7/cluster/eco"
 cluster_base = "build/cluster/results/asap7/cluster/base"
 
 [files]
