@@ -299,7 +299,8 @@ Budgets
      - 1.5% in the lane and 1.5% at the top, 3% together; SRAM power for the
        analysis 2.5 mW per 256x32 and 3 mW per 128x64
    * - Spares
-     - At least 2% of the routed instances of each level
+     - At least 2% of the routed instances of each level, mixed gates,
+       muxes, buffers and scan flops
    * - Throughput
      - At least 0.98 complex MACs per lane per cycle over a 4,096-MAC kernel;
        at least ``LANES - 1`` granted accesses per cycle in unit-stride traffic
