@@ -168,7 +168,9 @@ What is open
 ------------
 
 - After A0 the cluster has 875 free spares among 38,635 instances (2.26%),
-  and 850 (2.20%) after B0. The lane has 518 (2.20%) and 516 after B0.
+  and 850 (2.20%) after B0. The lane has 518 (2.20%) and 516 after B0. No
+  spare is a mux, which the requirements ask for, since neither level
+  places an AO22 or AOI22 among its spares.
 - The cluster's timing models keep scalar input checks, without the
   derated tables that the lane's views have.
 - The constraints are written at the slow corner only.

@@ -59,7 +59,7 @@ routing demand and cell density on global routes.
 | Channels between partitions at most 10 um | 5.56 um | `cluster-route-7` |
 | 24 SRAMs placed | 24, three in each of the eight lanes | `cluster-route-7` |
 | Pin sides and order | Every lane port on the spine edge and every cluster port on the west edge, in the plan's group order, and 36 of 36 lane buses in one ascending run | `lane-route-3`, `cluster-route-4` |
-| Spares at least 2% of routed instances | Before B0, lane 518 of 23,503 (2.20%) and top 875 of 38,635 (2.26%). After B0, lane 516 (2.20%) and top 850 (2.20%) | `lane-route-3`, `cluster-route-7`, `lane-b0-eco-3`, `cluster-b0-eco-7`, `release-1` |
+| Spares at least 2% of routed instances, of mixed gates, muxes, buffers and scan flops | Before B0, lane 518 of 23,503 (2.20%) and top 875 of 38,635 (2.26%). After B0, lane 516 (2.20%) and top 850 (2.20%). The kinds placed are NAND2, NOR2, AOI21, OAI21, XOR2, BUF and SDFH, with OR2 and NAND3 added at the top for B0. The requirement's mux is not among them, so this target is missed (signoff/pending, `spare_mux`) | `lane-route-3`, `cluster-route-7`, `lane-b0-eco-3`, `cluster-b0-eco-7`, `release-1` |
 | Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster 9 chains, 38,584 scan flops, pass | `cluster-route-4`, `cluster-route-7`, `release-1` |
 | Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV) at A0 and B0. Cluster 1.24% (8.7 mV) on VDD at A0 and B0 | `lane-route-3`, `cluster-route-7`, `lane-b0-eco-3`, `cluster-b0-eco-7`, `release-1` |
 | Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
@@ -75,7 +75,8 @@ cause of the cluster's slow last routing pass.
 ## Closed and open
 
 Every target of the specification in the table above is met at A0, and at
-B0 where it applies, and all four levels are signed off in one clean make.
+B0 where it applies, but the spare kinds, which lack a mux. All four levels
+are signed off in one clean make.
 The hand-off views of both revisions are committed in handoff/ with
 doc/handoff.rst, and release 1.0 wrote the large ones again from its own
 build, with power summaries equal to the committed ones.
@@ -84,6 +85,7 @@ These items stay open or are known weaknesses:
 
 | Item | State |
 |---|---|
+| Mux spares | Missed. No spare group of either level holds a mux kind (AO22 or AOI22, since the kit has no MUX2), and adding one needs a new A0 layout of both levels |
 | Cluster mutants 18 and 27 | Equivalent in every legal run, with the argument in signoff/pending. They survive, so the cluster's mutant score is 28 of 30 |
 | B0 reserve | The top's B0 change spends the 100 ps reserve down to +71.2 ps, so `check_targets` on the B0 cluster misses its two reserve targets by design. It is not part of `make signoff` |
 | Flat hold at FF | +1.4 ps at both revisions, thinner than any level's own hold |
