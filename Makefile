@@ -14,7 +14,7 @@ SIGNOFF_CORES ?= 4
   model cases lane-final lane-views cluster-route cluster-final signoff lane-signoff-status signoff-lane \
   signoff-cluster project-checks four-state scan-lane scan-cluster test-scan targets-lane targets-cluster \
   flat-timing test-scripts pictures signoff-lane-b0 signoff-cluster-b0 lane-b0-signoff-status cluster-signoff-status \
-  cluster-b0-signoff-status project-checks-status project-b0-checks-status project-b0-checks flat-timing-b0 handoff handoff-cluster handoff-cluster-views handoff-lane handoff-lane-views \
+  cluster-b0-signoff-status project-checks-status project-b0-checks-status project-b0-checks flat-timing-b0 layers-lane-b0 layers-cluster-b0 handoff handoff-cluster handoff-cluster-views handoff-lane handoff-lane-views \
   handoff-cluster-b0 handoff-cluster-b0-views handoff-lane-b0 handoff-lane-b0-views handoff-cluster-write \
   handoff-cluster-large handoff-lane-write handoff-lane-large clean
 
@@ -204,7 +204,19 @@ signoff-cluster-b0: handoff-cluster-b0-views
 # Measure what sign-off does not
 project-checks: four-state scan-lane scan-cluster targets-lane targets-cluster flat-timing
 
-project-b0-checks: flat-timing-b0
+project-b0-checks: flat-timing-b0 layers-lane-b0 layers-cluster-b0
+
+# Compare each B0 level's GDS with A0's below V1
+# The reports go to the B0 hand-off views.
+LAYER_COMPARE = $(PYTHON_EXE) scripts/compare_layers.py --threads 4
+
+layers-lane-b0:
+	$(LAYER_COMPARE) $(basename $(LANE_FINAL_DB)).gds $(LANE_B0_RESULTS)/b0/6_final.gds \
+	  --report $(BUILD)/handoff/b0/lane/layer_compare.rpt
+
+layers-cluster-b0:
+	$(LAYER_COMPARE) $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_B0_RESULTS)/b0/6_final.gds \
+	  --report $(BUILD)/handoff/b0/cluster/layer_compare.rpt
 
 # Hold both levels to the floorplan, SLVT, spare and B0 reserve targets
 targets-lane:

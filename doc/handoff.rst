@@ -55,6 +55,9 @@ routed ECO stage, and the SPEF files and figures from the sign-off runs in
        lane also the shift clock and the ports that hold shift mode
    * - ``power.md``
      - Power, IR drop and the clocks' mean insertion from the sign-off report
+   * - ``layer_compare.rpt``
+     - B0 only: the comparison of the B0 GDS with A0's on every layer below
+       V1, with each layer's shape counts and differences
 
 The cluster's timing models carry the insertion delay of its own tree and of
 the lanes' trees in every arc, from ``clk`` and ``link_clk`` at the ports, with
@@ -73,9 +76,12 @@ on library cells, so the writer adds the lane's 10% derate on the SRAMs,
 which have only a typical view, at the end of the lane's files.
 
 The small views stand committed in ``handoff/a0/lane``,
-``handoff/a0/cluster`` and ``handoff/b0/lane``, and each level's sign-off
-checks them against a rebuild (``make handoff-lane-views``, ``make
-handoff-cluster-views`` and ``make handoff-lane-b0-views``). The cluster is
+``handoff/a0/cluster``, ``handoff/b0/lane`` and ``handoff/b0/cluster``, and
+each level's sign-off checks them against a rebuild (``make
+handoff-lane-views``, ``make handoff-cluster-views``, ``make
+handoff-lane-b0-views`` and ``make handoff-cluster-b0-views``). The layer
+comparisons come from ``make layers-lane-b0`` and ``make layers-cluster-b0``,
+which ``make signoff`` runs with the B0 project checks. The cluster is
 built and signed off with the lane's committed LEF and Liberty files, so the
 lane's views that you receive are the ones the cluster was closed with.
 

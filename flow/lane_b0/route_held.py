@@ -435,6 +435,82 @@ landing_file.close()
 print(f"Held route: {landings} landing cells, {len(on_m2)} of them on M2 pins: {', '.join(on_m2)}", flush=True)
 print(f"Held route: new access for {len(opened)} pins: {', '.join(opened)}", flush=True)
 
+# Narrow each newly accessed pin to where a VIA12 fits inside it
+# M1 stays as A0 drew it only where a new VIA12's M1 pad lies wholly inside
+# the pin's M1 shape. The router may give an access via a pad that reaches
+# past the pin (14 of 24 on cluster-route-5), so in this session each such
+# pin's instance takes a copy of its master in which the pin's M1 keeps only
+# the band where the via's centre may stand. The copy is this session's
+# alone, and the splice checks every new pad against the real pin.
+via12 = db_tech.findVia("VIA12")
+via12_pad = [box for box in via12.getBoxes() if box.getTechLayer().getName() == "M1"][0]
+pad_left, pad_bottom = -via12_pad.xMin(), -via12_pad.yMin()
+pad_right, pad_top = via12_pad.xMax(), via12_pad.yMax()
+
+
+def via_band(box):
+    # Shrink an M1 rectangle to the centres of pads that it wholly covers
+    x1, y1 = box.xMin() + pad_left, box.yMin() + pad_bottom
+    x2, y2 = box.xMax() - pad_right, box.yMax() - pad_top
+    if x1 > x2 or y1 > y2:
+        return None
+    # Give a one-point band a width of two, so that the router keeps it
+    if x1 == x2:
+        x1, x2 = x1 - 1, x2 + 1
+    if y1 == y2:
+        y1, y2 = y1 - 1, y2 + 1
+    return x1, y1, x2, y2
+
+
+narrowed = 0
+for text in opened:
+    inst_name, pin_name = text.rsplit("/", 1)
+    inst = block.findInst(inst_name)
+    if inst is None:
+        inst = next((other for other in block.getInsts() if plain(other.getName()) == inst_name), None)
+    if inst is None:
+        fail(f"no instance {inst_name} for new access")
+    source = inst.getMaster()
+    narrowed += 1
+    master = odb.dbMaster.create(landing_lib, f"B0_ACCESS_{narrowed}")
+    master.setType(source.getType())
+    master.setWidth(source.getWidth())
+    master.setHeight(source.getHeight())
+    if source.getSymmetryX():
+        master.setSymmetryX()
+    if source.getSymmetryY():
+        master.setSymmetryY()
+    if source.getSite() is not None:
+        master.setSite(source.getSite())
+    bands = []
+    for mterm in source.getMTerms():
+        copy = odb.dbMTerm.create(master, mterm.getName(), mterm.getIoType(), mterm.getSigType())
+        for mpin in mterm.getMPins():
+            pin = odb.dbMPin.create(copy)
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is None:
+                    fail(f"{source.getName()}/{mterm.getName()} has a via in its pin")
+                shape = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                if mterm.getName() == pin_name and layer.getName() == "M1":
+                    shape = via_band(box)
+                    if shape is None:
+                        continue
+                    bands.append(shape)
+                odb.dbBox.create(pin, layer, *shape)
+    for box in source.getObstructions():
+        if box.getTechLayer() is None:
+            fail(f"{source.getName()} has a via in its obstructions")
+        odb.dbBox.create(master, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    if not bands:
+        fail(f"{text}: no M1 shape of {source.getName()}/{pin_name} holds a VIA12's M1 pad")
+    master.setFrozen()
+    inst.setDoNotTouch(False)
+    if not inst.swapMaster(master):
+        fail(f"{text}: the narrowed copy of {source.getName()} does not fit")
+    print(f"Held route: {text} narrowed to {len(bands)} bands of {source.getName()}", flush=True)
+print(f"Held route: {narrowed} pins narrowed for new access", flush=True)
+
 # Take a net left with one pin off its landing
 # The router wants access to every pin of a routed net, so the landing of a
 # lone pin stays as an unconnected obstacle, and the splice draws its via

@@ -239,11 +239,20 @@ for via_name, x, y in lost:
     print(f"Splice: {via_name} of {before[(via_name, x, y)]} lost at {x} {y}", flush=True)
 if lost:
     fail(f"{len(lost)} A0 vias on M1 lost")
-for via_name, x, y in sorted(set(after) - set(before)):
+# Fail on a new via whose M1 pad reaches past its pin
+# Such a pad adds M1 metal, which a metal-only B0 may not change.
+past = []
+new_vias = sorted(set(after) - set(before))
+for via_name, x, y in new_vias:
     pins, inside = pin_at(block, via_name, x, y)
     print(f"Splice: new {via_name} of {after[(via_name, x, y)]} at {x} {y} on {', '.join(pins)}, "
           f"M1 pad {'inside' if inside else 'past'} the pin", flush=True)
-print(f"Splice: {len(before)} A0 vias on M1 kept, {len(set(after) - set(before))} new", flush=True)
+    if not inside or not pins:
+        past.append(after[(via_name, x, y)])
+print(f"Splice: {len(before)} A0 vias on M1 kept, {len(new_vias)} new, "
+      f"{len(new_vias) - len(past)} of them with the M1 pad wholly inside the pin", flush=True)
+if past:
+    fail(f"{len(past)} new vias with an M1 pad past the pin, on {', '.join(past)}")
 
 # Check that every other net keeps its A0 wiring
 changed = []
