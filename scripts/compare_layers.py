@@ -1,6 +1,7 @@
 """B0 against A0 layer comparison."""
 
 import argparse
+import os
 import pathlib
 import sys
 import time
@@ -75,7 +76,9 @@ def main():
 
     # Write the report
     changed = [row for row in rows if row[4]]
-    lines = [f"Layer comparison below V1, {arguments.b0.name} against {arguments.a0.name}",
+    names = [os.path.relpath(path) if not os.path.relpath(path).startswith("..") else str(path)
+             for path in (arguments.b0, arguments.a0)]
+    lines = [f"Layer comparison below V1, B0 {names[0]} against A0 {names[1]}",
              f"Top cell {a0_top.name}, layers {', '.join(f'{layer}/{datatype}' for layer, datatype, *_ in rows)}",
              "",
              f"{'layer':<8} {'A0 shapes':>12} {'B0 shapes':>12} {'differences':>12} {'area um2':>12}"]

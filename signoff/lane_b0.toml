@@ -21,7 +21,7 @@ start = "$lane_a0_results/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1"]
 except = ["u_execute.store_stall_b0_carry", "u_execute.store_stall_b0_low_any"]
-reason = "B0 is a metal-only respin: the A0 cells, places and fill stay, and only spare cells gain connections. The two excepted nets are the outputs of spare_stall_9 and spare_stall_0, which A0 left unconnected, so each needs one new VIA12, and both VIA12 pads lie wholly inside the output pins' M1 shapes. Every other pin keeps A0's VIA12"
+reason = "B0 is a metal-only respin: the A0 cells, places and fill stay, and only spare cells gain connections. The two excepted nets are the outputs of spare_stall_9 and spare_stall_0, which A0 left unconnected, so each needs one new VIA12. On run b0-pads-1 both new VIA12 pads, 2 of 2, lie wholly inside the output pins' M1 shapes, which the splice checks, and the layer comparison below V1 finds no change. Every other pin keeps A0's VIA12"
 
 [[mode]]
 name = "func"

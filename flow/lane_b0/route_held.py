@@ -439,40 +439,66 @@ print(f"Held route: new access for {len(opened)} pins: {', '.join(opened)}", flu
 # M1 stays as A0 drew it only where a new VIA12's M1 pad lies wholly inside
 # the pin's M1 shape. The router may give an access via a pad that reaches
 # past the pin (14 of 24 on cluster-route-5), so in this session each such
-# pin's instance takes a copy of its master in which the pin's M1 keeps only
-# the band where the via's centre may stand. The copy is this session's
-# alone, and the splice checks every new pad against the real pin.
+# pin's cell gives way to a stand-in of the same place, whose master copies
+# the cell's but for that pin's M1. The pin keeps only the shapes that can
+# hold a pad, each cut at both ends by half the pad's height, so that every
+# access point on it puts the pad inside in that direction. An M1
+# obstruction on each side, one spacing away, keeps the pad inside across.
+# The splice maps the stand-in back to the cell, and checks every new pad
+# against the real pin. A stand-in replaces the cell rather than swapping its
+# master, since the timer's swap callback crashes on a master without
+# Liberty.
 via12 = db_tech.findVia("VIA12")
 via12_pad = [box for box in via12.getBoxes() if box.getTechLayer().getName() == "M1"][0]
-pad_left, pad_bottom = -via12_pad.xMin(), -via12_pad.yMin()
-pad_right, pad_top = via12_pad.xMax(), via12_pad.yMax()
+pad_width, pad_height = via12_pad.xMax() - via12_pad.xMin(), via12_pad.yMax() - via12_pad.yMin()
+m1 = db_tech.findLayer("M1")
+m1_spacing = m1.getSpacing()
+m1_width = m1.getWidth()
 
 
 def via_band(box):
-    # Shrink an M1 rectangle to the centres of pads that it wholly covers
-    x1, y1 = box.xMin() + pad_left, box.yMin() + pad_bottom
-    x2, y2 = box.xMax() - pad_right, box.yMax() - pad_top
-    if x1 > x2 or y1 > y2:
+    # Cut an M1 rectangle to the pad centres it can hold along its height
+    x1, y1, x2, y2 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+    if x2 - x1 < pad_width or y2 - y1 < pad_height:
         return None
-    # Give a one-point band a width of two, so that the router keeps it
-    if x1 == x2:
-        x1, x2 = x1 - 1, x2 + 1
-    if y1 == y2:
-        y1, y2 = y1 - 1, y2 + 1
-    return x1, y1, x2, y2
+    low, high = y1 + pad_height // 2, y2 - (pad_height - pad_height // 2)
+    # Give a one-point band some height, since the pad covers it
+    if low == high:
+        low, high = low - 1, high + 1
+    return x1, low, x2, high
+
+
+def side_fences(full, shapes):
+    # Place an obstruction one spacing beside each long side of a shape
+    # A fence that would cover another of the pin's shapes is left out.
+    x1, y1, x2, y2 = full
+    fences = [(x1 - m1_spacing - m1_width, y1, x1 - m1_spacing, y2),
+              (x2 + m1_spacing, y1, x2 + m1_spacing + m1_width, y2)]
+    return [fence for fence in fences
+            if not any(fence[0] < other[2] and other[0] < fence[2] and fence[1] < other[3] and other[1] < fence[3]
+                       for other in shapes if other is not full)]
+
+
+def bbox(inst):
+    box = inst.getBBox()
+    return box.xMin(), box.yMin(), box.xMax(), box.yMax()
 
 
 narrowed = 0
+stand_in_file = open(f"{results}/5_5_landings.txt", "a")
 for text in opened:
     inst_name, pin_name = text.rsplit("/", 1)
-    inst = block.findInst(inst_name)
-    if inst is None:
-        inst = next((other for other in block.getInsts() if plain(other.getName()) == inst_name), None)
-    if inst is None:
+    cell = block.findInst(inst_name)
+    if cell is None:
+        cell = next((other for other in block.getInsts() if plain(other.getName()) == inst_name), None)
+    if cell is None:
         fail(f"no instance {inst_name} for new access")
-    source = inst.getMaster()
+    source = cell.getMaster()
     narrowed += 1
-    master = odb.dbMaster.create(landing_lib, f"B0_ACCESS_{narrowed}")
+    name = f"b0_access_{narrowed}"
+
+    # Copy the master with the pin's M1 cut to its bands
+    master = odb.dbMaster.create(landing_lib, name.upper())
     master.setType(source.getType())
     master.setWidth(source.getWidth())
     master.setHeight(source.getHeight())
@@ -493,10 +519,11 @@ for text in opened:
                     fail(f"{source.getName()}/{mterm.getName()} has a via in its pin")
                 shape = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
                 if mterm.getName() == pin_name and layer.getName() == "M1":
-                    shape = via_band(box)
-                    if shape is None:
+                    band = via_band(box)
+                    if band is None:
                         continue
-                    bands.append(shape)
+                    bands.append((band, shape))
+                    shape = band
                 odb.dbBox.create(pin, layer, *shape)
     for box in source.getObstructions():
         if box.getTechLayer() is None:
@@ -504,11 +531,40 @@ for text in opened:
         odb.dbBox.create(master, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
     if not bands:
         fail(f"{text}: no M1 shape of {source.getName()}/{pin_name} holds a VIA12's M1 pad")
+    shapes = [full for band, full in bands]
+    fences = [fence for full in shapes for fence in side_fences(full, shapes)]
+    for fence in fences:
+        odb.dbBox.create(master, m1, *fence)
     master.setFrozen()
-    inst.setDoNotTouch(False)
-    if not inst.swapMaster(master):
-        fail(f"{text}: the narrowed copy of {source.getName()} does not fit")
-    print(f"Held route: {text} narrowed to {len(bands)} bands of {source.getName()}", flush=True)
+
+    # Put the stand-in in the cell's place, on the cell's nets
+    # Only the narrowed pin may carry a signal, since every other pin of the
+    # cell that the router must reach has moved to a landing.
+    stand_in = odb.dbInst.create(block, master, name)
+    stand_in.setOrient(cell.getOrient())
+    stand_in.setLocation(*cell.getLocation())
+    stand_in.setPlacementStatus("FIRM")
+    if bbox(stand_in) != bbox(cell):
+        fail(f"{text}: the stand-in does not lie on the cell")
+    routed_net = None
+    for iterm in list(cell.getITerms()):
+        net = iterm.getNet()
+        if net is None:
+            continue
+        if iterm.getSigType() not in ("POWER", "GROUND"):
+            if iterm.getMTerm().getName() != pin_name:
+                fail(f"{text}: {iterm.getMTerm().getName()} of the same cell is on {net.getName()} too")
+            routed_net = net
+        stand_in.findITerm(iterm.getMTerm().getName()).connect(net)
+        iterm.disconnect()
+    if routed_net is None:
+        fail(f"{text} is on no net")
+    cell.setDoNotTouch(False)
+    odb.dbInst.destroy(cell)
+    print(f"{name}\t{routed_net.getName()}\t{inst_name}\t{pin_name}\t-\t-\t-\t-", file=stand_in_file)
+    print(f"Held route: {text} stands in as {name}, with {len(bands)} bands of {source.getName()}/{pin_name} "
+          f"and {len(fences)} fences", flush=True)
+stand_in_file.close()
 print(f"Held route: {narrowed} pins narrowed for new access", flush=True)
 
 # Take a net left with one pin off its landing
