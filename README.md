@@ -113,8 +113,8 @@ here needs a reason from a report, a review row or a failing test.
 
 You need the tools of the machine image: Verilator, Yosys with its built-in
 slang reader, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Icarus
-Verilog 13, rumur, Python 3 with pytest, and the `signoff` command, which is
-the project's sign-off.
+Verilog 13, rumur, Python 3 with pytest and KLayout's Python module
+(`PYTHON_EXE`), and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
@@ -124,7 +124,7 @@ the project's sign-off.
 | `make handoff` | Writes the hand-off views of both levels and both revisions into build/handoff/a0 and build/handoff/b0 (doc/handoff.rst): GDS, LEF, Liberty at SS, TT and FF, the final netlist, sign-off's SPEF per corner, each mode's constraints with numeric budgets, the spare list, the scan chains and a power, IR and clock insertion summary. The small views stand committed in handoff/ (handoff/README.md). It takes the final databases and the sign-off runs of build/ |
 | `make pictures` | Draws a level's layout picture and its maps of routing demand and cell density on global routes into runs/ (`PICTURE_RESULTS`, `PICTURE_NAME`). The pictures in runs/ come from it |
 | `make project-checks` | The four-state reset simulation, the scan shift simulation through every chain of both levels, the target checks of both levels and the flat timing of A0, which `signoff` does not measure |
-| `make project-b0-checks` | The flat timing of the B0 lane and cluster, from their sign-off runs. `make signoff` runs it once the B0 cluster is signed off, while the A0 checks run beside that sign-off |
+| `make project-b0-checks` | The flat timing of the B0 lane and cluster, from their sign-off runs, and the comparison of each B0 level's GDS with A0's below V1. `make signoff` runs it once the B0 cluster is signed off, while the A0 checks run beside that sign-off |
 | `make b0-source` | Copies rtl/, tb/ and tests/unit/ to build/b0/ and applies the B0 patches of eco/b0 there (eco/b0/README.md) |
 | `make signoff-lane-b0` | Builds the B0 lane from the routed A0 lane (B0 synthesis, the spare patch, the held route, final report, GDS and views) and runs `signoff run signoff/lane_b0.toml` |
 | `make cluster-b0-eco` | Builds the top's B0 change on the routed A0 cluster from its spares (flow/cluster_b0). The touched nets are routed in a scratch session that holds every other net's wiring as FIXED, in up to four rounds that free the short nets beside each marker, and the round with the fewest markers is spliced in. Run `cluster-b0-eco-7` took two rounds of 14 minutes. `signoff run signoff/cluster_b0.toml` judges it |
@@ -141,6 +141,7 @@ run. They are:
 | `scan-lane`, `scan-cluster` | scripts/scan_shift_sim.py | Patterns shifted through every scan chain of the final netlists |
 | `targets-lane`, `targets-cluster` | scripts/check_targets.py | Utilization, outline, channels, SRAMs, pin sides and order, SLVT share, spares, B0 reserve |
 | `flat-timing` | scripts/flat_timing.tcl | Both levels timed flat from their sign-off netlists and extractions, every mode and corner |
+| `layers-lane-b0`, `layers-cluster-b0` | scripts/compare_layers.py | Each B0 GDS against A0's on every layer below V1, by hierarchical XOR, into the B0 hand-off views |
 
 ## Layout
 

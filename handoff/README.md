@@ -48,6 +48,17 @@ compares them in its own `rebuilt` check.
 | `spares.csv` | `flow/handoff/spares.tcl` |
 | `scan_chains.rpt` | `flow/cluster/scan_report.tcl` |
 
+## B0 views
+
+`handoff/b0/lane` and `handoff/b0/cluster` hold the same files for the B0
+revision, written by `make handoff-lane-b0-views` and `make
+handoff-cluster-b0-views` into `build/handoff/b0`, and compared by the
+`rebuilt` checks of signoff/lane_b0.toml and signoff/cluster_b0.toml. Each
+B0 folder also holds `layer_compare.rpt`, the comparison of the B0 GDS with
+A0's on every layer below V1, which `scripts/compare_layers.py` writes
+(`make layers-lane-b0` and `make layers-cluster-b0`). No sign-off check
+reads it, so you renew it by hand with the views.
+
 ## Large views
 
 The layout (`vpu_lane.gds`), the final netlist (`vpu_lane.v`) and sign-off's
