@@ -174,7 +174,7 @@ def add_landing(net, key, pins, obstructions, x, y, via_name, patches):
     bottom = min(box[2] for box in pins + obstructions) - landing_margin
     right = max(box[3] for box in pins + obstructions) + landing_margin
     top = max(box[4] for box in pins + obstructions) + landing_margin
-    master = odb.dbMaster.create(landing_lib, name.upper())
+    master = odb.dbMaster.create(landing_lib, f"B0_ACCESS_{narrowed}")
     master.setType("BLOCK")
     master.setWidth(right - left)
     master.setHeight(top - bottom)
@@ -439,15 +439,14 @@ print(f"Held route: new access for {len(opened)} pins: {', '.join(opened)}", flu
 # M1 stays as A0 drew it only where a new VIA12's M1 pad lies wholly inside
 # the pin's M1 shape. The router may give an access via a pad that reaches
 # past the pin (14 of 24 on cluster-route-5), so in this session each such
-# pin's cell gives way to a stand-in of the same place, whose master copies
+# pin's cell gives way to a stand-in of the same name and place, whose master copies
 # the cell's but for that pin's M1. The pin keeps only the shapes that can
 # hold a pad, each cut at both ends by half the pad's height, so that every
 # access point on it puts the pad inside in that direction. An M1
 # obstruction on each side, one spacing away, keeps the pad inside across.
-# The splice maps the stand-in back to the cell, and checks every new pad
-# against the real pin. A stand-in replaces the cell rather than swapping its
-# master, since the timer's swap callback crashes on a master without
-# Liberty.
+# The splice checks every new pad against the real pin. A stand-in replaces
+# the cell rather than swapping its master, since the timer's swap callback
+# crashes on a master without Liberty.
 via12 = db_tech.findVia("VIA12")
 via12_pad = [box for box in via12.getBoxes() if box.getTechLayer().getName() == "M1"][0]
 pad_width, pad_height = via12_pad.xMax() - via12_pad.xMin(), via12_pad.yMax() - via12_pad.yMin()
@@ -485,7 +484,6 @@ def bbox(inst):
 
 
 narrowed = 0
-stand_in_file = open(f"{results}/5_5_landings.txt", "a")
 for text in opened:
     inst_name, pin_name = text.rsplit("/", 1)
     cell = block.findInst(inst_name)
@@ -495,10 +493,9 @@ for text in opened:
         fail(f"no instance {inst_name} for new access")
     source = cell.getMaster()
     narrowed += 1
-    name = f"b0_access_{narrowed}"
 
     # Copy the master with the pin's M1 cut to its bands
-    master = odb.dbMaster.create(landing_lib, name.upper())
+    master = odb.dbMaster.create(landing_lib, f"B0_ACCESS_{narrowed}")
     master.setType(source.getType())
     master.setWidth(source.getWidth())
     master.setHeight(source.getHeight())
@@ -539,13 +536,10 @@ for text in opened:
 
     # Put the stand-in in the cell's place, on the cell's nets
     # Only the narrowed pin may carry a signal, since every other pin of the
-    # cell that the router must reach has moved to a landing.
-    stand_in = odb.dbInst.create(block, master, name)
-    stand_in.setOrient(cell.getOrient())
-    stand_in.setLocation(*cell.getLocation())
-    stand_in.setPlacementStatus("FIRM")
-    if bbox(stand_in) != bbox(cell):
-        fail(f"{text}: the stand-in does not lie on the cell")
+    # cell that the router must reach has moved to a landing. The stand-in
+    # takes the cell's name, so that markers and the routed DEF name the cell.
+    place = (cell.getOrient(), cell.getLocation(), bbox(cell))
+    nets = []
     routed_net = None
     for iterm in list(cell.getITerms()):
         net = iterm.getNet()
@@ -555,16 +549,23 @@ for text in opened:
             if iterm.getMTerm().getName() != pin_name:
                 fail(f"{text}: {iterm.getMTerm().getName()} of the same cell is on {net.getName()} too")
             routed_net = net
-        stand_in.findITerm(iterm.getMTerm().getName()).connect(net)
+        nets.append((iterm.getMTerm().getName(), net))
         iterm.disconnect()
     if routed_net is None:
         fail(f"{text} is on no net")
+    cell_name = cell.getName()
     cell.setDoNotTouch(False)
     odb.dbInst.destroy(cell)
-    print(f"{name}\t{routed_net.getName()}\t{inst_name}\t{pin_name}\t-\t-\t-\t-", file=stand_in_file)
-    print(f"Held route: {text} stands in as {name}, with {len(bands)} bands of {source.getName()}/{pin_name} "
+    stand_in = odb.dbInst.create(block, master, cell_name)
+    stand_in.setOrient(place[0])
+    stand_in.setLocation(*place[1])
+    stand_in.setPlacementStatus("FIRM")
+    if bbox(stand_in) != place[2]:
+        fail(f"{text}: the stand-in does not lie on the cell")
+    for term_name, net in nets:
+        stand_in.findITerm(term_name).connect(net)
+    print(f"Held route: {text} stands in with {len(bands)} bands of {source.getName()}/{pin_name} "
           f"and {len(fences)} fences", flush=True)
-stand_in_file.close()
 print(f"Held route: {narrowed} pins narrowed for new access", flush=True)
 
 # Take a net left with one pin off its landing
