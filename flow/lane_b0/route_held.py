@@ -174,7 +174,7 @@ def add_landing(net, key, pins, obstructions, x, y, via_name, patches):
     bottom = min(box[2] for box in pins + obstructions) - landing_margin
     right = max(box[3] for box in pins + obstructions) + landing_margin
     top = max(box[4] for box in pins + obstructions) + landing_margin
-    master = odb.dbMaster.create(landing_lib, f"B0_ACCESS_{narrowed}")
+    master = odb.dbMaster.create(landing_lib, name.upper())
     master.setType("BLOCK")
     master.setWidth(right - left)
     master.setHeight(top - bottom)
@@ -439,14 +439,14 @@ print(f"Held route: new access for {len(opened)} pins: {', '.join(opened)}", flu
 # M1 stays as A0 drew it only where a new VIA12's M1 pad lies wholly inside
 # the pin's M1 shape. The router may give an access via a pad that reaches
 # past the pin (14 of 24 on cluster-route-5), so in this session each such
-# pin's cell gives way to a stand-in of the same name and place, whose master copies
-# the cell's but for that pin's M1. The pin keeps only the shapes that can
-# hold a pad, each cut at both ends by half the pad's height, so that every
-# access point on it puts the pad inside in that direction. An M1
-# obstruction on each side, one spacing away, keeps the pad inside across.
-# The splice checks every new pad against the real pin. A stand-in replaces
-# the cell rather than swapping its master, since the timer's swap callback
-# crashes on a master without Liberty.
+# pin's cell gives way to a stand-in of the same name and place, whose
+# master copies the cell's but for that pin's M1. The pin keeps only the
+# shapes that can hold a pad, each cut at both ends by half the pad's
+# height, so that every access point on it puts the pad inside in that
+# direction. An M1 obstruction on each side, one spacing away, keeps the pad
+# inside across. The splice checks every new pad against the real pin. A
+# stand-in replaces the cell rather than swapping its master, since the
+# timer's swap callback crashes on a master without Liberty.
 via12 = db_tech.findVia("VIA12")
 via12_pad = [box for box in via12.getBoxes() if box.getTechLayer().getName() == "M1"][0]
 pad_width, pad_height = via12_pad.xMax() - via12_pad.xMin(), via12_pad.yMax() - via12_pad.yMin()
