@@ -171,7 +171,9 @@ lane-b0-signoff-status: lane-final | cluster-route
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) signoff-lane-b0; echo $$? > $(SIGNOFF_LOGS)/lane_b0.status
 
-cluster-signoff-status: cluster-final handoff-cluster-views
+# The cluster's levels check reads the lane's sign-off report, which the
+# lane's own run empties when it starts, so the lane is signed off first.
+cluster-signoff-status: cluster-final handoff-cluster-views | lane-signoff-status
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) signoff-cluster; echo $$? > $(SIGNOFF_LOGS)/cluster.status
 
