@@ -30,10 +30,12 @@ CLUSTER_B0_ROUTE_ITERATIONS ?= 5
 # checked no corner spacing against them, and the splice of run
 # cluster-b0-eco-5 kept 19 such misses. With CLUSTER_B0_KEEPOUTS at 1, each
 # marker found only in the splice becomes a keep-out for the touched nets in
-# the next round. That stays off, since in run cluster-b0-eco-6 it did not
-# converge and left shorts.
+# the next round. Run cluster-b0-eco-6 left shorts with it, but since the new
+# access vias lie inside their pins (run b0-pads-1) the first round's splice
+# leaves markers beside a held net too long to free, which only keep-outs
+# move the touched nets from.
 CLUSTER_B0_ROUTE_ROUNDS ?= 4
-CLUSTER_B0_KEEPOUTS ?= 0
+CLUSTER_B0_KEEPOUTS ?= 1
 CLUSTER_B0_SOURCE ?= b0-source
 
 # Build the B0 lane master first, unless a trial names its views

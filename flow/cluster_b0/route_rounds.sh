@@ -48,8 +48,10 @@ for round in $(seq 1 "$rounds"); do
     > "$LOG_DIR/5_5_splice_$round.log" 2>&1
   CHECK_ROUTING_DB="$RESULTS_DIR/6_1_fill.odb" CHECK_ROUTING_REPORT="$REPORTS_DIR/5_5_check_$round.rpt" \
     openroad -no_splash -no_init -threads "$threads" -exit "$flow_dir/check_routing.tcl" > "$LOG_DIR/5_5_check_$round.log" 2>&1
+  keepouts_before=$( [ -f "$keepouts" ] && wc -l < "$keepouts" || echo 0 )
   python3 "$flow_dir/new_markers.py" "$REPORTS_DIR/5_5_check_a0.rpt" "$REPORTS_DIR/5_5_check_$round.rpt" \
     "$REPORTS_DIR/5_5_route_held_$round.rpt" "$REPORTS_DIR/5_4_eco_drc.rpt" "$keepout_sink"
+  keepouts_after=$( [ -f "$keepouts" ] && wc -l < "$keepouts" || echo 0 )
   markers=$(grep -c '^violation type:' "$REPORTS_DIR/5_4_eco_drc.rpt" || true)
   echo "Route rounds: round $round left $markers markers"
 
@@ -73,8 +75,9 @@ for round in $(seq 1 "$rounds"); do
   # with new splice markers is followed by another.
   FREE_NETS_REPORT="$REPORTS_DIR/5_5_route_held_$round.rpt" \
     openroad -no_splash -no_init -threads 1 -exit "$flow_dir/free_nets.tcl" 2>&1 | tee "$LOG_DIR/5_5_free_nets_$round.log"
+  # Stop when nothing is freed and the splice gave no new keep-out
   if grep -q '^Free nets: nothing to free' "$LOG_DIR/5_5_free_nets_$round.log"; then
-    if [ "$keep_out" != 1 ] || [ ! -s "$keepouts" ]; then
+    if [ "$keep_out" != 1 ] || [ "$keepouts_after" -eq "$keepouts_before" ]; then
       break
     fi
   fi

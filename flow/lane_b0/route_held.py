@@ -586,17 +586,30 @@ alone_file.close()
 # The router checks no corner spacing between a held wire and a new one, so
 # a marker that only the spliced database shows becomes an obstruction on
 # its layer, grown by the rule's 20 nm. A keep-out on or just above a
-# landing pad is left out, since the pad's net must still reach it.
+# landing pad is left out where it covers half the pad or more, since the
+# pad's net must still reach it. A landing on a cell's long M2 pin keeps
+# the rest of the pin, which run b0-pads-1 needed at an XOR2's input.
 keepout_path = f"{results}/5_5_keepouts.txt"
 keepout_grow = round(0.020 * block.getDbUnitsPerMicron())
 landing_pads = []
 for inst in block.getInsts():
     if inst.getName().startswith("b0_landing_"):
+        x, y = inst.getLocation()
         for mpin in inst.getMaster().findMTerm("L").getMPins():
-            for box in mpin.getGeometry():
-                x, y = inst.getLocation()
-                landing_pads.append((box.getTechLayer().getRoutingLevel(), box.xMin() + x, box.yMin() + y,
-                                     box.xMax() + x, box.yMax() + y))
+            boxes = [(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y) for box in mpin.getGeometry()]
+            levels = {box.getTechLayer().getRoutingLevel() for box in mpin.getGeometry()}
+            for pad_level in levels:
+                landing_pads.append((pad_level, boxes))
+
+
+def covered(box, pads):
+    # Tell how much of a landing's pads a box covers, as a share of their area
+    total = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in pads)
+    inside = sum(max(0, min(x2, box[2]) - max(x1, box[0])) * max(0, min(y2, box[3]) - max(y1, box[1]))
+                 for x1, y1, x2, y2 in pads)
+    return inside / total if total else 0.0
+
+
 kept_out = []
 left_out = []
 if os.path.exists(keepout_path):
@@ -609,9 +622,8 @@ if os.path.exists(keepout_path):
             x1, y1, x2, y2 = (round(float(value) * block.getDbUnitsPerMicron()) for value in coordinates)
             box = (x1 - keepout_grow, y1 - keepout_grow, x2 + keepout_grow, y2 + keepout_grow)
             level = layer.getRoutingLevel()
-            if any(pad_level in (level, level - 1) and box[0] < pad[2] and pad[0] < box[2]
-                   and box[1] < pad[3] and pad[1] < box[3]
-                   for pad_level, *pad in landing_pads):
+            if any(pad_level in (level, level - 1) and covered(box, pads) >= 0.5
+                   for pad_level, pads in landing_pads):
                 left_out.append(line.strip())
                 continue
             odb.dbObstruction_create(block, layer, *box)
