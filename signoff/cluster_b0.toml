@@ -28,7 +28,7 @@ start = "$cluster_a0_results/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1"]
 except = ["u_xbar_request.head_request_*_n", "u_xbar_request.dma_lost", "u_xbar_request.dma_count_clear", "u_xbar_request.dma_loss_count_*", "u_xbar_request.dma_force_*"]
-reason = "B0 is a metal-only respin: the A0 cells, places and fill stay, and only spare cells gain connections. The excepted nets are the outputs of the spare gates that carry the change, which A0 left unconnected, so each needs one new VIA12. On cluster-route-5, 14 of 24 such VIA12 pads reached past the output pins' M1 shapes, which drc judges. Every other pin keeps A0's VIA12"
+reason = "B0 is a metal-only respin: the A0 cells, places and fill stay, and only spare cells gain connections. The excepted nets are the outputs of the spare gates that carry the change, which A0 left unconnected, so each needs one new VIA12. On run b0-pads-1 all 19 new VIA12 pads, 19 of 19, lie wholly inside the output pins' M1 shapes, which the splice checks, and the layer comparison below V1 finds no change. Every other pin keeps A0's VIA12"
 
 [[mode]]
 name = "func"
