@@ -19,8 +19,13 @@ lane is signed off at A0 (run lane-route-3). Run cluster-b0-eco-7 built the
 B0 lane and the B0 cluster on that A0 build and signed both off. Release
 1.0 (run release-1, commit 2b6b541) then built all four from an empty build
 folder in one ``make signoff``, and ``signoff run --release`` passed on each
-with every recorded figure equal to those runs'. Every figure below names
-the run it comes from, and holds for the release too.
+with every recorded figure equal to those runs'. Run b0-pads-1 found that
+13 of the 19 new access vias of release 1.0's B0 cluster had M1 pads past
+their pins, so that B0 changed M1. It built both B0 levels again on the
+same A0 layout with every new access via inside its pin, and signed all four
+levels off again. The B0 views in ``handoff/b0`` are that run's, and each
+comes with its layer comparison against A0 below V1. Every figure below
+names the run it comes from.
 
 Views
 -----

@@ -402,3 +402,13 @@ in um\ :sup:`2`.
      - clean at all four, every recorded figure equal
      - 5,475 (die 104,632)
      - release-1
+   * - b0-pads-1
+     - lane B0 and cluster B0, on A0 built again
+     - both B0 levels built again with every new access via inside its pin (release 1.0's B0 cluster had 13 of 19 past), ``SIGNOFF PASS`` at all four, layer comparison below V1 clean at both B0 levels
+     - +27.3, +102.9, +27.3, +37.8 (+46.7 and +38.6 flat)
+     - 0
+     - +4.0, +1.5, +4.0, +1.5 at FF (+1.4 flat)
+     - 0 (global route)
+     - clean at all four
+     - 5,475 (die 104,632)
+     - b0-pads-1

@@ -30,15 +30,15 @@ cluster_b0,core_area_um2,103033
 cluster_b0,die_area_um2,104632
 cluster_b0,excepted_endpoints,636
 cluster_b0,exceptions,12
-cluster_b0,hold_slack_ns,0.001531
+cluster_b0,hold_slack_ns,0.001516
 cluster_b0,lanes_short_of_access,0.036
 cluster_b0,max_delays_ns,1.111
 cluster_b0,period_ns,1.111
-cluster_b0,power_mw,199.953
-cluster_b0,setup_slack_ns,0.027128
+cluster_b0,power_mw,199.952
+cluster_b0,setup_slack_ns,0.037764
 cluster_b0,synth_cells,27882
 cluster_b0,timed_endpoints,27014
-cluster_b0,wire_length_um,1.00598e+06
+cluster_b0,wire_length_um,1.00599e+06
 lane,bench_cycles,2351
 lane,cell_area_um2,3500.28
 lane,core_area_um2,8737.07
@@ -58,10 +58,10 @@ lane_b0,core_area_um2,8737.07
 lane_b0,die_area_um2,8944.39
 lane_b0,excepted_endpoints,0
 lane_b0,exceptions,4
-lane_b0,hold_slack_ns,0.003982
+lane_b0,hold_slack_ns,0.003981
 lane_b0,period_ns,1.111
-lane_b0,power_mw,23.4427
+lane_b0,power_mw,23.4428
 lane_b0,setup_slack_ns,0.027282
 lane_b0,synth_cells,21489
 lane_b0,timed_endpoints,16940
-lane_b0,wire_length_um,133478
+lane_b0,wire_length_um,133479

@@ -17,16 +17,24 @@ SIGNOFF_RECORD=--release` at that commit built both revisions at both
 levels from an empty build folder, and `signoff run --release` passed on
 the lane, the cluster, the B0 lane and the B0 cluster. The project's checks
 of both revisions passed after them, and the make ended 4 hours 25 minutes
-after its start. Every figure that the four releases compared equalled the
-one committed in runs/signoff.csv, so the release repeated the runs that
-the tables below cite.
+after its start.
 
-| Level | Revision | Sign-off in release 1.0 | Figures first recorded by |
+Run `b0-pads-1` then found that release 1.0's B0 cluster changes M1: 13 of
+its 19 new access vias have M1 pads that reach past their pins, which a
+layer comparison against A0 shows as 13 differences on M1. The B0 flows now
+place every new access via wholly inside its pin, their splice fails on any
+that is not, and
+that run built both B0 levels again on an unchanged A0 build and signed all
+four levels off again. Its A0 figures equal release 1.0's. The B0 lane and
+cluster described here are those of `b0-pads-1`, and release 1.0's B0
+layouts are superseded.
+
+| Level | Revision | Sign-off | Figures first recorded by |
 |---|---|---|---|
-| `vpu_lane` | A0 | `SIGNOFF PASS` with `--release`, 30 groups | `lane-route-3`, `signoff-clean-1` |
-| `vpu_cluster` | A0 | `SIGNOFF PASS` with `--release`, 31 groups | `cluster-route-7`, `signoff-clean-1` |
-| `vpu_lane` | B0 | `SIGNOFF PASS` with `--release`, 31 groups | `lane-b0-eco-3` |
-| `vpu_cluster` | B0 | `SIGNOFF PASS` with `--release`, 32 groups | `cluster-b0-eco-7` |
+| `vpu_lane` | A0 | `SIGNOFF PASS` in `release-1` with `--release`, and again in `b0-pads-1` | `lane-route-3`, `signoff-clean-1` |
+| `vpu_cluster` | A0 | `SIGNOFF PASS` in `release-1` with `--release`, and again in `b0-pads-1` | `cluster-route-7`, `signoff-clean-1` |
+| `vpu_lane` | B0 | `SIGNOFF PASS` in `b0-pads-1` | `b0-pads-1` |
+| `vpu_cluster` | B0 | `SIGNOFF PASS` in `b0-pads-1` | `b0-pads-1` |
 
 The B0 revision is specified, and its RTL and bench changes stand as patches
 in eco/b0 on a copy of the frozen sources. Both B0 levels are metal-only
@@ -49,9 +57,9 @@ routing demand and cell density on global routes.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Clean `make signoff` in at most five hours for A0, five and a half with B0 | Both revisions at both levels signed off, and the project checks of both passed, 4 h 25 min after an empty start. A0 was signed off after 3 h 26 min and all four levels after 4 h 6 min | `release-1` |
-| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster +102.9 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, after extraction, with derated lane views. Flat timing passes every mode and corner (+46.7 ps setup at SS, +1.4 ps hold at FF). B0 lane +27.3 ps setup at SS, +4.0 ps hold at FF. B0 cluster +27.1 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, and flat timing of B0 passes every mode and corner (+28.0 ps setup at SS, +1.4 ps hold at FF) | `lane-route-3`, `cluster-route-7`, `signoff-clean-1`, `lane-b0-eco-3`, `cluster-b0-eco-7`, `release-1` |
-| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration +102.9 ps on the signed-off A0 top and +103.7 ps flat. The top's B0 change spends it down to +71.2 ps, and the worst B0 path keeps +27.1 ps. Stall +290.2 ps on the B0 lane | `cluster-route-7`, `cluster-b0-eco-7`, `lane-b0-eco-2` |
+| Clean `make signoff` in at most five hours for A0, five and a half with B0 | Both revisions at both levels signed off, and the project checks of both passed, 4 h 25 min after an empty start. A0 was signed off after 3 h 26 min and all four levels after 4 h 6 min. The B0 flows of `b0-pads-1` were not timed in one make; their held routes took two rounds, as release 1.0's did | `release-1` |
+| Core clock 1.111 ns at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty, every mode and corner | Lane +27.3 ps setup at SS, +4.0 ps hold at FF, both modes, after extraction. Cluster +102.9 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, after extraction, with derated lane views. Flat timing passes every mode and corner (+46.7 ps setup at SS, +1.4 ps hold at FF). B0 lane +27.3 ps setup at SS, +4.0 ps hold at FF. B0 cluster +37.8 ps func setup at SS, +650.5 ps shift setup, +1.5 ps hold at FF, and flat timing of B0 passes every mode and corner (+38.6 ps setup at SS, +1.4 ps hold at FF) | `lane-route-3`, `cluster-route-7`, `signoff-clean-1`, `release-1`, `b0-pads-1` |
+| B0 reserve of 100 ps on arbitration and select, and on the store-queue stall | Arbitration +102.9 ps on the signed-off A0 top and +103.7 ps flat. The top's B0 change spends it down to +79.6 ps in `check_targets`, and the worst B0 path keeps +37.8 ps in sign-off. Stall +290.2 ps on the B0 lane | `cluster-route-7`, `b0-pads-1`, `lane-b0-eco-2` |
 | Complex MACs per lane per cycle at least 0.98 | 0.995 (8,192 MACs per lane) | cluster bench, workload |
 | Granted accesses per cycle at least LANES - 1 | 7.964 of 8 | cluster bench, workload |
 | SLVT at most 25% of cells per level | Lane 0.8% routed, cluster 1.3% routed | `lane-route-3`, `cluster-route-7` |
@@ -59,24 +67,27 @@ routing demand and cell density on global routes.
 | Channels between partitions at most 10 um | 5.56 um | `cluster-route-7` |
 | 24 SRAMs placed | 24, three in each of the eight lanes | `cluster-route-7` |
 | Pin sides and order | Every lane port on the spine edge and every cluster port on the west edge, in the plan's group order, and 36 of 36 lane buses in one ascending run | `lane-route-3`, `cluster-route-4` |
-| Spares at least 2% of routed instances, of mixed gates, muxes, buffers and scan flops | Before B0, lane 518 of 23,503 (2.20%) and top 875 of 38,635 (2.26%). After B0, lane 516 (2.20%) and top 850 (2.20%). The kinds placed are NAND2, NOR2, AOI21, OAI21, XOR2, BUF and SDFH, with OR2 and NAND3 added at the top for B0. The requirement's mux is not among them, so this target is missed (signoff/pending, `spare_mux`) | `lane-route-3`, `cluster-route-7`, `lane-b0-eco-3`, `cluster-b0-eco-7`, `release-1` |
+| Spares at least 2% of routed instances, of mixed gates, muxes, buffers and scan flops | Before B0, lane 518 of 23,503 (2.20%) and top 875 of 38,635 (2.26%). After B0, lane 516 (2.20%) and top 850 (2.20%). The kinds placed are NAND2, NOR2, AOI21, OAI21, XOR2, BUF and SDFH, with OR2 and NAND3 added at the top for B0. The requirement's mux is not among them, so this target is missed (signoff/pending, `spare_mux`) | `lane-route-3`, `cluster-route-7`, `release-1`, `b0-pads-1` |
 | Scan chains flushed through every chain | Lane 4 chains of 1,020, 1,020, 1,020 and 1,018 flops pass. Cluster 9 chains, 38,584 scan flops, pass | `cluster-route-4`, `cluster-route-7`, `release-1` |
-| Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV) at A0 and B0. Cluster 1.24% (8.7 mV) on VDD at A0 and B0 | `lane-route-3`, `cluster-route-7`, `lane-b0-eco-3`, `cluster-b0-eco-7`, `release-1` |
+| Static IR drop at most 1.5% per level | Lane 0.48% (3.3 mV) at A0 and B0. Cluster 1.24% (8.7 mV) on VDD at A0 and B0 | `lane-route-3`, `cluster-route-7`, `release-1`, `b0-pads-1` |
 | Mutants, coverage (90% lines and branches) | Lane 30/30 and 20/20, cluster 28/30 and 20/20; lines 100% and 99.6%, branches 99.0% and 98.2% | `signoff --only mutants,coverage` |
-| DRC and LVS | Lane clean at A0 and B0. A0 cluster clean, with no routing marker, in the 216 of 1,078 windows that the drc group samples. B0 cluster clean in the same way, LVS clean | `lane-route-3`, `cluster-route-7`, `cluster-b0-eco-7`, `release-1` |
+| DRC and LVS | Lane clean at A0 and B0. A0 cluster clean, with no routing marker, in the 216 of 1,078 windows that the drc group samples. B0 cluster clean in the same way, LVS clean | `lane-route-3`, `cluster-route-7`, `release-1`, `b0-pads-1` |
+| Metal-only B0: nothing added, moved or resized, clock tree frozen, no change below V1 in a layer comparison against A0 | Both B0 levels pass `frozen` with placement, base layers and clock tree kept and M1 compared. Every new access via lies wholly inside its pin, 2 of 2 in the lane and 19 of 19 at the top, and the layer comparison finds no difference on the 18 layers below V1 at either level (handoff/b0, `layer_compare.rpt`). Release 1.0's B0 cluster had 13 of 19 past their pins and 13 differences on M1 | `b0-pads-1` |
 
 Release 1.0 measured again every figure that `signoff` records, at commit
 2b6b541, and found each equal to the committed one, so the rows that name
-earlier runs hold for the release as well. Those runs first made the
-figures. Run `signoff-clean-1` built A0 from an empty build folder, run
-`cluster-b0-eco-7` built B0 on it, and run `cluster-stacks-2` found the
-cause of the cluster's slow last routing pass.
+earlier runs hold for the release as well. Run `b0-pads-1` recorded every
+figure again. Its A0 figures equal release 1.0's, and its B0 figures
+replace those of `lane-b0-eco-3` and `cluster-b0-eco-7`. Run
+`signoff-clean-1` built A0 from an empty build folder, and run
+`cluster-stacks-2` found the cause of the cluster's slow last routing pass.
 
 ## Closed and open
 
 Every target of the specification in the table above is met at A0, and at
 B0 where it applies, but the spare kinds, which lack a mux. All four levels
-are signed off in one clean make.
+are signed off. A0 and release 1.0's B0 were signed off in one clean make,
+and the present B0 in run `b0-pads-1`.
 The hand-off views of both revisions are committed in handoff/ with
 doc/handoff.rst, and release 1.0 wrote the large ones again from its own
 build, with power summaries equal to the committed ones.
@@ -85,13 +96,15 @@ These items stay open or are known weaknesses:
 
 | Item | State |
 |---|---|
+| B0 in one clean make | The B0 flows of `b0-pads-1` built and signed off both B0 levels in separate make targets on an A0 build, not in one `make signoff` from an empty build folder |
 | Mux spares | Missed. No spare group of either level holds a mux kind (AO22 or AOI22, since the kit has no MUX2), and adding one needs a new A0 layout of both levels |
 | Cluster mutants 18 and 27 | Equivalent in every legal run, with the argument in signoff/pending. They survive, so the cluster's mutant score is 28 of 30 |
-| B0 reserve | The top's B0 change spends the 100 ps reserve down to +71.2 ps, so `check_targets` on the B0 cluster misses its two reserve targets by design. It is not part of `make signoff` |
+| B0 reserve | The top's B0 change spends the 100 ps reserve down to +79.6 ps, so `check_targets` on the B0 cluster misses its two reserve targets by design. It is not part of `make signoff` |
 | Flat hold at FF | +1.4 ps at both revisions, thinner than any level's own hold |
 | Flat timing driver load | A probe found that flat timing seems to leave the lane side of the boundary nets out of the driver load, which puts the lane clocks 1 to 2 ps early. This is not proven, and the lane views carry a 2 ps guard for it |
 | Cluster drc | The drc group samples 216 of the cluster's 1,078 windows, at A0 and at B0 |
 | SRAM timing | The kit's SRAM views are typical only, so figures that involve the SRAMs are estimates |
+| GDS in stage stamps | A GDS holds the time it was written, so writing the B0 lane again with the same layout makes the B0 cluster's ECO stage run again, and the B0 cluster's levels check then needs the B0 lane signed off on that very file |
 | Cluster routing time | Run `cluster-stacks-2` shows that leaving the straps' stacks out of the select bands saves the base route's last pass, but the change is not in the flow |
 
 Only `signoff` decides what is signed off. The project's own checks below
@@ -126,8 +139,8 @@ Verilog 13, rumur, Python 3 with pytest and KLayout's Python module
 | `make project-checks` | The four-state reset simulation, the scan shift simulation through every chain of both levels, the target checks of both levels and the flat timing of A0, which `signoff` does not measure |
 | `make project-b0-checks` | The flat timing of the B0 lane and cluster, from their sign-off runs, and the comparison of each B0 level's GDS with A0's below V1. `make signoff` runs it once the B0 cluster is signed off, while the A0 checks run beside that sign-off |
 | `make b0-source` | Copies rtl/, tb/ and tests/unit/ to build/b0/ and applies the B0 patches of eco/b0 there (eco/b0/README.md) |
-| `make signoff-lane-b0` | Builds the B0 lane from the routed A0 lane (B0 synthesis, the spare patch, the held route, final report, GDS and views) and runs `signoff run signoff/lane_b0.toml` |
-| `make cluster-b0-eco` | Builds the top's B0 change on the routed A0 cluster from its spares (flow/cluster_b0). The touched nets are routed in a scratch session that holds every other net's wiring as FIXED, in up to four rounds that free the short nets beside each marker, and the round with the fewest markers is spliced in. Run `cluster-b0-eco-7` took two rounds of 14 minutes. `signoff run signoff/cluster_b0.toml` judges it |
+| `make signoff-lane-b0` | Builds the B0 lane from the routed A0 lane (B0 synthesis, the spare patch, the held route, final report, GDS and views) and runs `signoff run signoff/lane_b0.toml`. The held route reaches the two new access vias inside their pins, as the cluster's does |
+| `make cluster-b0-eco` | Builds the top's B0 change on the routed A0 cluster from its spares (flow/cluster_b0). The touched nets are routed in a scratch session that holds every other net's wiring as FIXED, in up to four rounds that free the short nets beside each marker and keep the touched nets out of the places where the last splice had a marker, and the round with the fewest markers is spliced in. Each spare output that needs a new access via is reached only where the via's M1 pad lies wholly inside the pin, and the splice fails otherwise. Run `b0-pads-1` took two rounds of about 16 minutes. `signoff run signoff/cluster_b0.toml` judges it |
 | `make signoff-b0-function` | The B0 benches with mutants through `signoff` on build/b0/ (signoff/lane_b0.toml and signoff/cluster_b0.toml, which hold only the function groups until the B0 databases exist), and the B0 benches on the A0 RTL, which pass only when runs `store_limit` and `dma_wait` alone fail. On one core the lane takes about 8 minutes and the cluster about 47, so this runs outside CI |
 | `make model` | The Murphi models of the crossbar protocol (about 4 minutes, outside CI) |
 | `make cases` | Regenerates tests/cases/ from the reference model |

@@ -11,13 +11,13 @@ whose verdict was PASS.
 | Leakage (mW) | 0.05095 |
 | Worst IR drop (mV) | 8.672 |
 | Worst IR drop (% of supply) | 1.239 |
-| Worst setup slack (ns) | 0.02713 |
-| Worst hold slack (ns) | 0.001531 |
+| Worst setup slack (ns) | 0.03776 |
+| Worst hold slack (ns) | 0.001516 |
 
 | Clock | Corner | Mean insertion at the registers (ns) |
 |---|---|---|
 | clk | FF | 0.3024 |
-| clk | SS | 0.4846 |
+| clk | SS | 0.4847 |
 | clk | TT | 0.3689 |
 | link_clk | FF | 0.1018 |
 | link_clk | SS | 0.1822 |

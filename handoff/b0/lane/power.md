@@ -12,7 +12,7 @@ whose verdict was PASS.
 | Worst IR drop (mV) | 3.345 |
 | Worst IR drop (% of supply) | 0.4779 |
 | Worst setup slack (ns) | 0.02728 |
-| Worst hold slack (ns) | 0.003982 |
+| Worst hold slack (ns) | 0.003981 |
 
 | Clock | Corner | Mean insertion at the registers (ns) |
 |---|---|---|
