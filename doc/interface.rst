@@ -83,10 +83,9 @@ pointer that the other has already cleared.
 ``link_rx_ready`` and ``link_tx_valid`` are driven by ``link_clk`` registers,
 and are forced low as soon as ``link_rst_n`` falls, because the router shares
 that reset and nothing may move on the edge after it. ``rst_n`` alone does
-not mask them. After ``rst_n`` alone the link half sees the synchronized
-core reset on a ``link_clk`` edge. That edge comes up to three ``link_clk``
-edges after ``rst_n`` falls. A packet whose header is taken after ``rst_n``
-falls and before that edge is lost without a response. From that edge the
+not mask them. After ``rst_n`` alone, ``link_rx_ready`` can stay high on
+the first three ``link_clk`` edges after ``rst_n`` falls, and a packet whose
+header is taken on one of them is lost without a response. After them the
 link half keeps ``link_rx_ready`` high only to discard the rest of an inbound
 packet already started, and then holds it low until the core has left reset
 and the FIFOs are empty. ``link_rx_ready`` is also held low after
