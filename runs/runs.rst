@@ -412,3 +412,13 @@ in um\ :sup:`2`.
      - clean at all four
      - 5,475 (die 104,632)
      - b0-pads-1
+   * - signoff-clean-2
+     - lane, cluster, lane B0 and cluster B0
+     - ``make -j3 signoff SIGNOFF_RECORD=--release`` from an empty build folder at commit 8fe80ef, with the B0 flows of b0-pads-1, ``SIGNOFF PASS`` at all four and the project checks of both revisions in 3 h 23 min, then ``make handoff``
+     - +27.3, +102.9, +27.3, +37.8 (+46.7 and +38.6 flat)
+     - 0
+     - +4.0, +1.5, +4.0, +1.5 at FF (+1.4 flat)
+     - 0 (global route)
+     - clean at all four, every recorded figure equal, layer comparison below V1 clean at both B0 levels
+     - 5,475 (die 104,632)
+     - signoff-clean-2
