@@ -12,20 +12,17 @@ what is still open.
 Status
 ------
 
-Both revisions are signed off at both levels. ``signoff run
-signoff/cluster.toml --record`` passed every group on the routed ECO
-variant of run cluster-route-7, in both modes at SS, TT and FF, and the
-lane is signed off at A0 (run lane-route-3). Run cluster-b0-eco-7 built the
-B0 lane and the B0 cluster on that A0 build and signed both off. Release
-1.0 (run release-1, commit 2b6b541) then built all four from an empty build
-folder in one ``make signoff``, and ``signoff run --release`` passed on each
-with every recorded figure equal to those runs'. Run b0-pads-1 found that
-13 of the 19 new access vias of release 1.0's B0 cluster had M1 pads past
-their pins, so that B0 changed M1. It built both B0 levels again on the
-same A0 layout with every new access via inside its pin, and signed all four
-levels off again. The B0 views in ``handoff/b0`` are that run's, and each
-comes with its layer comparison against A0 below V1. Every figure below
-names the run it comes from.
+Both revisions are signed off at both levels. In run signoff-clean-2
+(commit 8fe80ef), one ``make signoff`` built all four levels from an empty
+build folder in 3 hours 23 minutes, and ``signoff run --release`` passed on
+each, in both modes at SS, TT and FF, with every recorded figure equal. The
+A0 layouts are those of runs lane-route-3 and cluster-route-7, which release
+1.0 (run release-1, commit 2b6b541) signed off too. The B0 layouts are those
+of run b0-pads-1, in which every new access via lies wholly inside its pin.
+They replace release 1.0's B0, whose cluster changed M1 at 13 places. The
+views in ``handoff/a0`` and ``handoff/b0`` equal the ones that the run's
+``make handoff`` wrote, and each B0 view comes with its layer comparison
+against A0 below V1. Every figure below names the run it comes from.
 
 Views
 -----

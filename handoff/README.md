@@ -8,10 +8,11 @@ sign-off passed, whose final database is the routed ECO stage's
 routed ECO variant of run cluster-route-7. doc/handoff.rst describes each
 view and the budgets behind it.
 
-Release 1.0 (run release-1) wrote every one of these files again from an
-empty build folder. Each level's `rebuilt` check found them equal to the
-committed ones, and `power.md`, which that check leaves out, was compared
-after the run and is equal as well.
+Run signoff-clean-2 wrote every one of these files again from an empty
+build folder, at A0 and B0. Each level's `rebuilt` check found them equal
+to the committed ones, and `power.md` and `layer_compare.rpt`, which that
+check leaves out, were compared after its `make handoff` and are equal as
+well.
 
 The lane's LEF and Liberty files here are also the views that the cluster's
 flow and sign-off read, so that the cluster can be built beside the lane
